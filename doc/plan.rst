@@ -279,7 +279,8 @@ Bits      Header field
 
 Reserved types and all their payload pass untouched. An audio sample packet
 has at most 4 payload columns. The source sends at most two audio sample
-packets back to back, and at least 16 other columns before the next.
+packets back to back, at least 16 other columns before the next, and at most
+three in any 128 payload columns.
 
 Video pixels
 ~~~~~~~~~~~~
@@ -387,7 +388,10 @@ Decisions
 For every payload column the parser returns one decision per lane: the
 replacement payload and symbol mask. Header columns, DSC and other untouched
 columns return mask zero. Parity and unframed characters, and every character
-while the link is unlocked, also return mask zero. The top's loop from
+while the link is unlocked, also return mask zero. A column that holds a
+character marked ``dec_bad`` starts a hold: from that column up to the next SR
+or SSB column every decision of the link has mask zero, and the packet layer
+restarts at that SR or SSB. The top's loop from
 ``dec_*`` to ``spl_*`` is ``TOP_LOOP`` cycles for the last lane of a column
 and at most ``TOP_LOOP`` plus the skew for the others.
 

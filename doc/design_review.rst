@@ -1,0 +1,177 @@
+Kankan-FRL design review record
+===============================
+
+The plan was reviewed before any design work by working concrete cases through
+it: area and pin counts against the floorplan, timing budgets across
+boundaries and corners, the clock and power plans, and the design's own
+hazards. Every fault below was shown with a failing case. The table gives the
+fix that the specification now carries and the bench run or flow run that
+covers it. Bench runs are named as ``+test=NAME`` of the top-level testbench
+(``tb/kankan_frl_tb.sv``), and their stimulus is in ``tests/cases/NAME``.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 34 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - A six-error codeword at the worst 12 Gbps span gets locator degree 5
+       almost always, so only the Chien root count flags it. A search of 4
+       positions a cycle ends after read B has spliced and re-protected part
+       of the codeword.
+     - high
+     - The Chien search tests 16 positions a cycle and the verdict is known
+       before read A reaches the codeword (see also second review, case 1).
+       Read B applies the verdict alone and passes an uncorrectable codeword
+       exactly as received.
+     - run ``errors`` (t and t+1 errors at a 159-cycle span)
+   * - 2
+     - One in-order sideband FIFO holds zone-2 OSD words behind main-link
+       words for about 80 cycles, and a replacement at the head blocks both
+       windows.
+     - high
+     - Destination queues after the crossing with credits on ``sb_out``. OSD
+       runs carry their position, replacements name their packet and are
+       used only when queued whole.
+     - run ``windows``
+   * - 3
+     - Two back-to-back 36-byte audio packets on both links leave about 12
+       words of backlog against an eight-entry path, and the parser cannot
+       stall.
+     - high
+     - A copy buffer of 16 words per link, a stated burst bound, and a loss
+       counter beyond it.
+     - run ``copy`` (at and beyond the bound)
+   * - 4
+     - 10-bit RGB video never shows the overlay, because only 24-bit pixels
+       were planned.
+     - high
+     - Substitution in every format a video header can announce, 36-bit
+       colour table entries in the video's format, and a symbol merge where a
+       unit ends inside a symbol.
+     - run ``formats``
+   * - 5
+     - A 4-wide search needs 50 cycles for a codeword that arrives every
+       49.5, so errors pass uncorrected after about 210 codewords.
+     - medium
+     - 16 positions a cycle (13 cycles a codeword), and every unit handles a
+       codeword that ends and the next that starts in one cycle.
+     - assertion in ``rs_chien_forney``; run ``workload``
+   * - 6
+     - Five characters of skew make one lane drop its decisions as stale
+       while the other three splice.
+     - high
+     - The link drops lock beyond four characters of skew or on a full
+       deskew FIFO, returns mask zero on all lanes and counts the event.
+     - run ``skew`` (four and five characters)
+   * - 7
+     - At two symbols a cycle the syndrome takes 99 cycles for a codeword
+       that arrives every 49.5, and the deskew FIFOs overflow.
+     - high
+     - The parser always takes two columns a cycle. Four symbols a cycle is
+       built, so no character FIFO or burst bound is needed.
+     - run ``workload`` (two characters a cycle on every lane)
+   * - 8
+     - After a core reset both reads return slots that were never written,
+       which are unknown in four-state simulation and replay old characters
+       in mid-traffic.
+     - high
+     - A fill counter keeps each read invalid until its slots have been
+       written since the reset.
+     - run ``reset_core``; four-state simulation after reset
+   * - 9
+     - A core reset alone resets the write pointer of a sideband FIFO while
+       the other side keeps its read pointer, so stale words are sent.
+     - high
+     - Each reset is synchronized into the other domain and either flushes
+       both halves of both FIFOs. Handshakes stay blocked until both domains
+       are out of reset.
+     - runs ``reset_core`` and ``reset_sb``
+   * - 10
+     - With the spare registers outside the decision loop, the earliest
+       lane's decisions arrive after its splice point.
+     - medium
+     - The loop has its registers inside it, a splice deadline of 21 cycles
+       after ``dec_`` against a loop of 8 plus the skew, and a splice queue
+       of 32.
+     - run ``skew``
+   * - 11
+     - The transmit budget of the west-column lanes misses by about 11 ps
+       after crossing the east partition.
+     - medium
+     - Edge registers for every ``rx_`` and ``tx_`` bit in strips at the die
+       edges, on a short branch of the clock tree.
+     - routed timing of ``rx_`` and ``tx_`` ports in ``func`` at SS
+   * - 12
+     - Partitions of 104 x 52 um and a band of about 18,000 cells cannot
+       give a 1:1 top.
+     - medium
+     - Outlines are derived from the synthesized areas, partitions may be up
+       to 2.3:1, row channels are about 8 um.
+     - floorplan check (outline ratios and channel widths)
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 34 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - An uncorrectable codeword on one lane turns a DSC header into a video
+       header inside the window. The other three lanes splice OSD pixels
+       into DSC data under valid parity.
+     - high
+     - The verdict is known before read A (16 positions a cycle, read A at
+       ``D_A`` = 185). Every character of a codeword that is not corrected
+       is marked ``dec_bad``, and the link returns mask zero on all lanes
+       until the next SR or SSB, where the packet layer restarts.
+     - run ``framing`` (damaged header)
+   * - 2
+     - A reset of one domain loses credits in flight, so a queue can block
+       for good, or a processor holds more credits than places.
+     - high
+     - After either reset the first ``sb_out`` word is a RESTART with the
+       absolute free places, and ``sb_in_ready`` stays low until it has been
+       taken. ``sb_in_first`` marks packet starts.
+     - runs ``reset_core`` and ``reset_sb``
+   * - 3
+     - An index word has no room for its position, and a position word per
+       index word needs more than the sideband's 25.6 Gbps.
+     - medium
+     - A run header gives link, frame, line and first pixel for up to seven
+       index words: 8/7 of 13.5 Gbps, about 15.4 Gbps for both links.
+     - runs ``windows`` and ``formats``
+   * - 4
+     - Without a frame number, an OSD word for the next frame looks late, or
+       a late word waits a whole frame at the head of its queue.
+     - medium
+     - Runs carry a 4-bit frame number. Each link reports every frame start
+       on ``sb_out``, and words are compared by frame, line and pixel.
+     - run ``osd_timing``
+   * - 5
+     - A GAP inside a codeword leaves the descrambler a step behind, and an
+       SSB would restart decoding with the wrong keystream.
+     - high
+     - After a framing error the lane stays unframed until the next SR,
+       which reloads the descrambler.
+     - run ``framing``
+   * - 6
+     - Three back-to-back audio packets cannot all be replaced from an
+       eight-word queue, since a replacement must be queued whole.
+     - medium
+     - Replacement queues of 16 words, audio packets of at most four
+       columns, at most two back to back and three in any 128 columns.
+     - run ``windows``
