@@ -1,0 +1,764 @@
+# Kankan-FRL test case generator
+
+import os
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import frl_model as m
+from case_builder import (Delivery, Run, audio, dsc, gap, metadata, reserved, video)
+
+MAIN = 0
+ZONE = 1
+
+
+def palette(rng, count=6):
+    return {i: rng.getrandbits(36) for i in range(count)}
+
+
+def fill_blocks(source, packets, codewords=4, first=m.SSB, gaps=None):
+    # Pack packets into super blocks of at most so many codewords
+    blocks = []
+    current = []
+    used = 0
+    for packet in packets:
+        size = 1 + packet.length
+        if used + size > 94 * codewords:
+            blocks.append((current, used))
+            current = []
+            used = 0
+        current.append(packet)
+        used += size
+    if current:
+        blocks.append((current, used))
+    codes = []
+    for number, (block, used) in enumerate(blocks):
+        code = first if number == 0 else m.SSB
+        codes.append(source.block(code, -(-used // 94), block, gaps=gaps))
+    return codes
+
+
+def osd_indices(rng, count, key=None, key_share=0.0, colours=6):
+    values = []
+    for _ in range(count):
+        if key is not None and rng.random() < key_share:
+            values.append(key)
+        else:
+            choice = rng.randrange(colours)
+            while choice == key:
+                choice = rng.randrange(colours)
+            values.append(choice)
+    return values
+
+
+def run_windows():
+    run = Run("windows", 101, """
+Both overlay windows active on out-of-phase lines with replacements interleaved.
+Main shows a 32-unit window at pixels 16 to 47, zone-2 at pixels 200 to 231 of
+260-pixel RGB 8-bit lines, so their OSD words are needed at different times.
+Every line of both windows has an OSD run, every audio packet a replacement.
+One zone-2 replacement has three words for a four-column packet, so it is
+dropped and counted and its packet passes unchanged.
+""")
+    rng = run.rng
+    main = run.link([0, 1, 3, 2], Delivery(rng))
+    zone = run.link([1, 0, 2, 3], Delivery(rng))
+    lines = {MAIN: [], ZONE: []}
+    audios = {MAIN: [], ZONE: []}
+    for source in (main, zone):
+        link = source.link
+        source.idle(5)
+        source.block(m.SR, 3, [gap(rng, 240), video(rng, 0, 0, 8, frame_start=True)])
+        packets = []
+        for line in range(1, 11):
+            if link == ZONE and line == 1:
+                packets.append(gap(rng, 40))
+            packet = video(rng, line, 0, 260)
+            lines[link].append(packet)
+            sound = audio(rng, 100 + line)
+            audios[link].append(sound)
+            packets += [packet, sound, gap(rng, 28)]
+        fill_blocks(source, packets)
+        source.tail(3)
+    run.place()
+
+    # Configure both links
+    tables = {}
+    windows = {MAIN: (16, 47, 1, 10), ZONE: (200, 231, 1, 10)}
+    for link in (MAIN, ZONE):
+        tables[link] = palette(rng)
+        run.configure(20, link, 0x7, windows[link], key=5, palette=tables[link])
+
+    # Feed OSD runs and replacements by need
+    for link in (MAIN, ZONE):
+        x0 = windows[link][0]
+        for packet in lines[link]:
+            need = run.unit_time(packet, x0)
+            run.osd(max(100, need - 900), link, 1, packet.line, x0,
+                    osd_indices(rng, 32, key=5, key_share=0.1), need=need)
+        for number, sound in enumerate(audios[link]):
+            need = run.packet_time(sound)
+            length = 3 if link == ZONE and number == 4 else 4
+            run.replace(max(100, need - 900), link, sound.number,
+                        [rng.getrandbits(64) for _ in range(length)], need=need)
+
+    # Read counters at the end
+    end = run.stream_end + m.PARSE_DELAY + 60
+    for link in (MAIN, ZONE):
+        for name in ("osd_late", "repl_used", "repl_dropped", "frames"):
+            run.read(end, m.link_counter(link, name))
+    return run
+
+
+def setup_block(source, rng, codewords=3, padding=240, frame_start=True):
+    # Open with an SR, time for configuration, then a frame start outside the window
+    packets = [gap(rng, padding)]
+    if frame_start:
+        packets.append(video(rng, 0, 0, 8, frame_start=True))
+    return source.block(m.SR, codewords, packets)
+
+
+def read_all(run, earliest, lanes=range(8), lane_names=("violation", "framing", "corrected",
+                                                         "uncorrectable", "late"),
+             links=(MAIN, ZONE), link_names=("unlock", "osd_late", "repl_dropped", "repl_used",
+                                             "frames")):
+    for lane in lanes:
+        for name in lane_names:
+            run.read(earliest, m.lane_counter(lane, name))
+    for link in links:
+        for name in link_names:
+            run.read(earliest, m.link_counter(link, name))
+
+
+def run_errors():
+    run = Run("errors", 202, """
+Errors at the worst 12 Gbps span. Main codeword 2 of the second super block is
+spread so that a lane's 99 characters take up to 159 cycles. In it lanes 0, 2
+and 3 carry five symbol errors (one lane through a code violation) and lane 1
+carries six, so lane 1's codeword leaves exactly as received and the link
+holds its decisions until the next SSB. Other codewords carry one to five
+errors and code violations, an audio packet is replaced inside a codeword with
+five errors (correction, splice and new parity together), and a zone-2
+codeword is spread over 200 cycles on all four lanes, so it is late and
+passes as received. Unframed code violations come before the first SR.
+""")
+    rng = run.rng
+    main_delivery = Delivery(rng)
+    zone_delivery = Delivery(rng)
+    main = run.link([0, 2, 1, 3], main_delivery)
+    zone = run.link([1, 0, 3, 2], zone_delivery)
+    for source in (main, zone):
+        source.idle(12)
+        setup_block(source, rng)
+
+    # Damage main codewords and spread the worst one
+    sound = audio(rng, 7)
+    packets = [gap(rng, 120), sound, gap(rng, 30), audio(rng, 8), gap(rng, 180),
+               audio(rng, 9), gap(rng, 20)]
+    block = main.block(m.SSB, 4, packets)
+    main.errors(0, block[0], 5)
+    main.errors(1, block[0], 5, violations=1)
+    main.errors(2, block[0], 1)
+    main.errors(3, block[1], 3, violations=2)
+    main.errors(0, block[1], 5)
+    worst = block[2]
+    main.errors(0, worst, 5)
+    main.uncorrectable(1, worst)
+    main.errors(2, worst, 5, violations=1)
+    main.errors(3, worst, 5)
+    block = main.block(m.SSB, 3, [gap(rng, 40), audio(rng, 10), gap(rng, 100)])
+    main.uncorrectable(3, block[0], violations=1)
+    main.errors(0, block[1], 4)
+    main.errors(2, block[2], 2, violations=1)
+    main.tail(2)
+
+    # Spread a zone-2 codeword so it is late
+    block = zone.block(m.SSB, 4, [gap(rng, 300)])
+    late = block[1]
+    zone.errors(0, late, 3)
+    zone.errors(2, late, 2, violations=1)
+    zone.errors(1, block[0], 2)
+    zone.errors(3, block[2], 5)
+    zone.block(m.SSB, 3, [gap(rng, 200)])
+    zone.tail(2)
+
+    first, last = main.codeword_slots(worst)
+    main_delivery.spread(first, last, (last - first) * 159 // 98)
+    first, last = zone.codeword_slots(late)
+    zone_delivery.spread(first, last, (last - first) * 200 // 98)
+    run.place()
+
+    # Replace audio packet 7 and read every counter
+    run.configure(20, MAIN, 0x2)
+    run.replace(40, MAIN, 7, [rng.getrandbits(64) for _ in range(4)], need=1)
+    read_all(run, run.stream_end + m.PARSE_DELAY + 60)
+    spans = []
+    for source, codeword in ((main, worst), (zone, late)):
+        for lane in range(4):
+            cycles = [c["cycle"] for c in source.lanes[lane] if c["codeword"] == codeword]
+            spans.append(max(cycles) - min(cycles))
+    run.figures.append("worst-span codeword spans (main lanes 0-3): %s" % spans[:4])
+    run.figures.append("late codeword spans (zone-2 lanes 0-3): %s" % spans[4:])
+    return run
+
+
+def run_copy():
+    run = Run("copy", 303, """
+Copy to the processor. At the bound, two back-to-back audio packets of four
+columns arrive on both links at once (ten words each) with sb_out_ready high,
+and none may be lost. Metadata packets and a replaced audio packet are copied
+too. Beyond the bound, sb_out_ready is held low while both links send six
+audio packets in pairs, so the copy buffers fill. Packets that may be lost
+are optional and the copy_lost counter of each link must count the missing
+ones.
+""")
+    rng = run.rng
+    main = run.link([0, 1, 2, 3], Delivery(rng))
+    zone = run.link([2, 0, 1, 1], Delivery(rng))
+    bursts = {}
+    for source in (main, zone):
+        link = source.link
+        base = 100 * (link + 1)
+        setup_block(source, rng)
+        packets = [gap(rng, 60), audio(rng, base), audio(rng, base + 1), gap(rng, 120),
+                   metadata(rng, base + 2, 3), gap(rng, 40), audio(rng, base + 3, 2), gap(rng, 60),
+                   metadata(rng, base + 4, 1)]
+        source.block(m.SSB, 4, packets)
+        burst = []
+        packets = [gap(rng, 20)]
+        for pair in range(3):
+            first = audio(rng, base + 10 + 2 * pair)
+            second = audio(rng, base + 11 + 2 * pair)
+            burst += [first, second]
+            packets += [first, second, gap(rng, 20)]
+        bursts[link] = burst
+        source.block(m.SSB, 3, packets)
+        source.block(m.SSB, 2, [gap(rng, 100)])
+        source.tail(2)
+    run.place()
+
+    # Enable copy on both links and replace one packet
+    for link in (MAIN, ZONE):
+        run.configure(20, link, 0x6)
+    run.replace(60, MAIN, 103, [rng.getrandbits(64) for _ in range(2)], need=1)
+
+    # Hold sb_out_ready low over the bursts
+    start = min(run.packet_time(p) for p in bursts[MAIN] + bursts[ZONE]) - 120
+    end = max(run.packet_time(p) for p in bursts[MAIN] + bursts[ZONE]) + 200
+    run.hold(start, end - start)
+    check = end + 400
+    run.read(check, m.link_counter(MAIN, "copy_lost"), check=MAIN)
+    run.read(check, m.link_counter(ZONE, "copy_lost"), check=ZONE)
+    run.read(check, m.link_counter(MAIN, "repl_used"))
+    run.figures.append("sb_out_ready held low in cycles %d to %d" % (start, end - 1))
+    return run
+
+
+def run_formats():
+    run = Run("formats", 404, """
+Overlay in every pixel format. Both links carry lines in RGB 4:4:4, YCbCr
+4:4:4, 4:2:2 and 4:2:0 at 8, 10 and 12 bits, with the sampling changing from
+line to line and 4:2:0 on both even and odd lines at every depth. The window
+spans pixels 8 to 71, so it holds 64 units of a 4:4:4 line and 32 of the
+others, units end inside symbols at 10 and 12 bits, and the key index leaves
+some units as they were.
+""")
+    rng = run.rng
+    main = run.link([0, 2, 1, 3], Delivery(rng))
+    zone = run.link([3, 1, 0, 2], Delivery(rng))
+    formats = {MAIN: [(0, 0), (2, 1), (1, 2), (3, 0), (0, 1), (3, 2), (3, 2)],
+               ZONE: [(2, 0), (1, 0), (3, 1), (0, 2), (2, 2), (1, 1), (3, 0), (3, 1)]}
+    lines = {MAIN: [], ZONE: []}
+    for source in (main, zone):
+        link = source.link
+        setup_block(source, rng)
+        packets = []
+        for number, (sampling, depth) in enumerate(formats[link]):
+            packet = video(rng, number + 1, 0, 80, sampling, depth)
+            lines[link].append(packet)
+            packets += [packet, gap(rng, 70)]
+        fill_blocks(source, packets, codewords=3)
+        source.tail(2)
+    run.place()
+    x0, x1 = 8, 71
+    for link in (MAIN, ZONE):
+        run.configure(20, link, 0x1, (x0, x1, 1, 9), key=3, palette=palette(rng, 8))
+        for packet in lines[link]:
+            step = 1 if packet.sampling < 2 else 2
+            units = (x1 - x0) // step + 1
+            need = run.unit_time(packet, x0 // step)
+            run.osd(max(100, need - 900), link, 1, packet.line, x0,
+                    osd_indices(rng, units, key=3, key_share=0.15, colours=8), need=need)
+    read_all(run, run.stream_end + m.PARSE_DELAY + 60, lanes=(), link_names=("osd_late", "frames"))
+    return run
+
+
+def run_skew():
+    run = Run("skew", 505, """
+Lane skew. Both links run with four characters of skew, one character a cycle
+at most, and lock and splice. Main lane 3 then gets one extra GAP between two
+codewords: the column with a control character on one lane only unlocks the
+link, and at the next two SSB columns the skew is five characters, so the link
+stays unlocked, nothing is spliced and each attempt is counted. Extra GAPs on
+lanes 0 to 2 bring the skew back to four and the link locks and splices again.
+""")
+    rng = run.rng
+    main = run.link([0, 2, 1, 4], Delivery(rng, single=True))
+    zone = run.link([4, 1, 0, 3], Delivery(rng, single=True))
+    lines = {MAIN: [], ZONE: []}
+    sounds = {MAIN: [], ZONE: []}
+    for source in (main, zone):
+        link = source.link
+        setup_block(source, rng)
+
+        def line_packets(line):
+            packet = video(rng, line, 0, 60)
+            sound = audio(rng, 200 + line)
+            lines[link].append(packet)
+            sounds[link].append(sound)
+            return [packet, sound, gap(rng, 30)]
+
+        source.block(m.SSB, 3, line_packets(1) + line_packets(2))
+        block = source.block(m.SSB, 3, line_packets(3) + [gap(rng, 40)] + line_packets(4))
+        if link == MAIN:
+            source.insert_gap(3, block[0])
+        source.block(m.SSB, 2, line_packets(5))
+        block = source.block(m.SSB, 2, line_packets(6))
+        if link == MAIN:
+            for lane in range(3):
+                source.insert_gap(lane, block[0])
+        source.block(m.SSB, 3, line_packets(7) + line_packets(8))
+        source.tail(2)
+    run.place()
+    for link in (MAIN, ZONE):
+        run.configure(20, link, 0x3, (4, 19, 1, 8), key=9, palette=palette(rng))
+        for packet in lines[link]:
+            if link == MAIN and packet.line in (3, 4, 5, 6):
+                continue
+            need = run.unit_time(packet, 4)
+            run.osd(max(100, need - 900), link, 1, packet.line, 4, osd_indices(rng, 16),
+                    need=need)
+        for sound in sounds[link]:
+            if link == MAIN and sound.number in (205, 206):
+                continue
+            need = run.packet_time(sound)
+            run.replace(max(100, need - 900), link, sound.number,
+                        [rng.getrandbits(64) for _ in range(4)], need=need)
+    read_all(run, run.stream_end + m.PARSE_DELAY + 60, lane_names=("stale", "missing"))
+    return run
+
+
+def run_reset_core():
+    run = Run("reset_core", 606, """
+Core reset alone in mid-traffic. Both links run with overlay, and main with
+replacement. rst_core_n is low for 16 cycles while characters keep arriving:
+characters in those cycles are dropped, characters in flight never leave, and
+tx stays empty until the first characters after the reset leave L cycles
+later. Characters arrive in the first cycle after the reset (passed unframed
+until the next SR) and a configuration write is offered in that cycle. The
+sideband restarts, the links relock at the next SR, the processor configures
+again and the overlay works from the next frame start. Counters read after
+the reset count only what followed it.
+""")
+    rng = run.rng
+    reset_at = 1500
+    deliveries = [Delivery(rng, rate=0.66), Delivery(rng, rate=0.66)]
+    main = run.link([0, 1, 3, 2], deliveries[0])
+    zone = run.link([1, 0, 2, 2], deliveries[1])
+    lines = {MAIN: [], ZONE: []}
+    for source in (main, zone):
+        link = source.link
+        source.idle(4)
+        setup_block(source, rng)
+        for block_number in range(6):
+            packets = []
+            for k in range(2):
+                line = 1 + 2 * block_number + k
+                frame_start = block_number == 4 and k == 0
+                packet = video(rng, line, 0, 60, frame_start=frame_start)
+                lines[link].append(packet)
+                packets += [packet, audio(rng, 300 + line), gap(rng, 50)]
+            block = source.block(m.SR, 2, packets)
+            source.errors(block_number % 4, block[1], 2, violations=block_number % 2)
+        source.tail(2)
+
+    # Keep the cycles before the reset quiet so no character leaves at its edge
+    release = reset_at + 16
+    for delivery in deliveries:
+        delivery.quiet.append((reset_at - m.L - 4, reset_at - m.L + 3))
+        delivery.busy.append(release)
+    run.core_reset(reset_at, 16)
+    run.place()
+
+    # Configure before and after the reset
+    for link in (MAIN, ZONE):
+        run.configure(20, link, 0x3 if link == MAIN else 0x1, (4, 19, 1, 12), key=2,
+                      palette=palette(rng))
+    run.write(release, m.LINK_BASES[MAIN] + 3, 2)
+    run.configure(release + 2, MAIN, 0x3, (4, 19, 1, 12), key=2, palette=palette(rng))
+    for link in (MAIN, ZONE):
+        for packet in lines[link]:
+            need = run.unit_time(packet, 4)
+            if need < reset_at - 400 or need > release + 900:
+                earliest = max(100, need - 900) if need < reset_at else max(release, need - 900)
+                run.osd(earliest, link, 1, packet.line, 4,
+                        osd_indices(rng, 16, key=2, key_share=0.1), need=need)
+    for sound in [p for p in main.packets if p.kind == "audio"]:
+        need = run.packet_time(sound)
+        if need < reset_at - 400 or need > release + 900:
+            earliest = max(100, need - 900) if need < reset_at else max(release, need - 900)
+            run.replace(earliest, MAIN, sound.number, [rng.getrandbits(64) for _ in range(4)],
+                        need=need)
+    before = reset_at - 500
+    run.read(before, m.link_counter(MAIN, "frames"))
+    run.read(before, m.lane_counter(0, "violation"))
+    read_all(run, run.stream_end + m.PARSE_DELAY + 60, lane_names=("violation", "corrected"),
+             link_names=("unlock", "frames", "repl_used"))
+    characters = sum(1 for lane in range(8) if run.rx[release][lane][0])
+    run.figures.append("core reset: rst_core_n low in cycles %d to %d, %d lanes deliver a "
+                       "character in cycle %d" % (reset_at, release - 1, characters, release))
+    return run
+
+
+def run_reset_sb():
+    run = Run("reset_sb", 707, """
+Sideband reset alone in mid-traffic. Both links run with overlay on. OSD runs
+for later lines are queued before rst_sb_n falls and used after it rises,
+because the destination queues and registers keep running. The lanes and tx
+are not disturbed. A configuration write is offered in the first cycle after
+the reset, the sideband restarts with a RESTART word whose credits count the
+words still queued, and registers and counters read afterwards keep their
+values.
+""")
+    rng = run.rng
+    reset_at = 1700
+    main = run.link([0, 1, 2, 3], Delivery(rng))
+    zone = run.link([2, 2, 0, 1], Delivery(rng))
+    lines = {MAIN: [], ZONE: []}
+    for source in (main, zone):
+        link = source.link
+        setup_block(source, rng)
+        packets = []
+        for line in range(1, 11):
+            packet = video(rng, line, 0, 60)
+            lines[link].append(packet)
+            packets += [packet, gap(rng, 80)]
+        fill_blocks(source, packets, codewords=3)
+        source.tail(2)
+    run.sb_reset(reset_at, 20)
+    release = reset_at + 20
+    run.place()
+    for link in (MAIN, ZONE):
+        run.configure(20, link, 0x1, (10, 25, 1, 10), key=4, palette=palette(rng))
+    run.write(release, m.LINK_BASES[ZONE] + 0x1F, 0x123456789)
+    for link in (MAIN, ZONE):
+        for packet in lines[link]:
+            need = run.unit_time(packet, 10)
+            if need < reset_at - 300:
+                earliest = max(100, need - 900)
+            elif need < release + 700:
+                earliest = reset_at - 600
+            else:
+                earliest = max(release + 30, need - 900)
+            run.osd(earliest, link, 1, packet.line, 10, osd_indices(rng, 16), need=need)
+    end = run.stream_end + m.PARSE_DELAY + 60
+    run.read(end, m.LINK_BASES[ZONE] + 0x1F)
+    run.read(end, m.LINK_BASES[MAIN] + 0x01)
+    read_all(run, end, lanes=(), link_names=("osd_late", "frames"))
+    return run
+
+
+def run_framing():
+    run = Run("framing", 808, """
+Framing and packet damage. On main, lane 2 receives a GAP in place of a data
+character inside a codeword: that codeword passes unchanged, lane 2 stays
+unframed (its later codewords keep their errors) through the next SSB and
+is framed again by the following SR, while the link unlocks and is counted.
+A DSC packet inside the overlay window with an OSD run queued for its line
+passes untouched, and the following video packet of the same line takes the
+run. Reserved packet types pass untouched. On zone-2 an audio header sits in a
+codeword that is uncorrectable on lane 1, so no lane is spliced until the next
+SSB, and its queued replacement is dropped at the next audio packet.
+""")
+    rng = run.rng
+    main = run.link([0, 1, 2, 1], Delivery(rng))
+    zone = run.link([1, 0, 0, 2], Delivery(rng))
+
+    # Send DSC in the main window, then a GAP inside a codeword
+    setup_block(main, rng)
+    stream = dsc(rng, 5, 0, 20)
+    picture = video(rng, 5, 0, 40)
+    block = main.block(m.SSB, 3, [gap(rng, 30), stream, gap(rng, 10), picture, gap(rng, 20),
+                                  reserved(rng, 7, 12), gap(rng, 20), video(rng, 6, 0, 40)])
+    main.errors(1, block[2], 3)
+    block = main.block(m.SSB, 3, [gap(rng, 100)])
+    main.gap_inside(2, block[1], 40)
+    main.errors(2, block[1], 2)
+    main.errors(0, block[1], 2)
+    main.errors(2, block[2], 3)
+    block = main.block(m.SSB, 2, [gap(rng, 50)])
+    main.errors(2, block[0], 4)
+    main.errors(1, block[1], 1)
+    block = main.block(m.SR, 2, [gap(rng, 20), video(rng, 7, 0, 40), gap(rng, 10)])
+    main.errors(2, block[0], 4)
+    main.tail(2)
+
+    # Damage the codeword holding a zone-2 audio header
+    setup_block(zone, rng)
+    damaged = audio(rng, 50)
+    block = zone.block(m.SSB, 3, [gap(rng, 100), damaged, gap(rng, 20), video(rng, 2, 0, 40)])
+    zone.uncorrectable(1, block[1])
+    zone.errors(0, block[1], 4)
+    following = audio(rng, 51)
+    zone.block(m.SSB, 3, [gap(rng, 60), following, gap(rng, 20)])
+    zone.block(m.SSB, 2, [gap(rng, 50)])
+    zone.tail(2)
+    run.place()
+
+    # Enable overlay and replacement
+    run.configure(20, MAIN, 0x1, (0, 31, 5, 7), key=1, palette=palette(rng))
+    run.configure(20, ZONE, 0x3, (0, 15, 2, 2), key=1, palette=palette(rng))
+    need = run.unit_time(picture, 0)
+    run.osd(200, MAIN, 1, 5, 0, osd_indices(rng, 32, key=1), need=need)
+    run.osd(210, ZONE, 1, 2, 0, osd_indices(rng, 16, key=1), need=run.packet_time(damaged))
+    for sound in (damaged, following):
+        run.replace(220, ZONE, sound.number, [rng.getrandbits(64) for _ in range(4)],
+                    need=run.packet_time(sound))
+    read_all(run, run.stream_end + m.PARSE_DELAY + 60, lanes=(1, 2, 5),
+             lane_names=("framing", "corrected", "uncorrectable"))
+    return run
+
+
+def run_osd_timing():
+    run = Run("osd_timing", 909, """
+OSD timing. Main starts 17 frames, so its frame number wraps from 15 to 0
+and the FRAME words show every number. OSD runs for later frames wait in
+the queue while the current frame passes and are used when their frame
+starts. In frame 5 the run for line 1 is sent after that line has passed and
+is dropped as late at line 2, whose own run is used. In frame 9 a run labelled
+eight frames behind is dropped as late. In the last frame a run labelled seven
+frames ahead waits at the head of the queue, so line 2's run behind it is
+never used. Zone-2 starts a few frames with its overlay off.
+""")
+    rng = run.rng
+    main = run.link([0, 1, 1, 2], Delivery(rng))
+    zone = run.link([0, 0, 1, 1], Delivery(rng))
+    frames = []
+    setup_block(main, rng)
+    packets = []
+    for number, frame in enumerate(range(2, 18)):
+        start = video(rng, 0, 0, 8, frame_start=True)
+        first = video(rng, 1, 0, 24)
+        packets += [start, gap(rng, {6: 180, 9: 150, 11: 60}.get(frame, 6)), first, gap(rng, 40)]
+        second = None
+        if frame == 5 or number == 15:
+            second = video(rng, 2, 0, 24)
+            packets += [gap(rng, 330 if frame == 5 else 120), second, gap(rng, 10)]
+        frames.append((frame % 16, first, second))
+    fill_blocks(main, packets, codewords=4)
+    main.tail(2)
+    setup_block(zone, rng)
+    packets = []
+    for frame in range(5):
+        if frame % 2:
+            packets += [dsc(rng, 0, 0, 6, frame_start=True), gap(rng, 200)]
+        else:
+            packets += [video(rng, 0, 0, 8, frame_start=True), gap(rng, 200)]
+    fill_blocks(zone, packets, codewords=4)
+    zone.tail(2)
+    run.place()
+
+    run.configure(20, MAIN, 0x1, (0, 15, 1, 2), key=0, palette=palette(rng))
+    late = 0
+    for number, (frame, first, second) in enumerate(frames):
+        need = run.unit_time(first, 0)
+        indices = osd_indices(rng, 16, key=0)
+        if frame == 5:
+            run.osd(need + 220, MAIN, frame, 1, 0, indices, order=run.unit_time(second, 0) - 701)
+            late += 1
+        else:
+            if frame == 9:
+                run.osd(need - 480, MAIN, (frame - 8) % 16, 1, 0, osd_indices(rng, 16),
+                        order=need - 701)
+                late += 1
+            run.osd(max(100, need - 900), MAIN, frame, 1, 0, indices, need=need)
+        if second is not None:
+            need = run.unit_time(second, 0)
+            if number == len(frames) - 1:
+                run.osd(max(100, need - 900), MAIN, (frame + 7) % 16, 1, 0,
+                        osd_indices(rng, 16), need=need - 1)
+            run.osd(max(100, need - 900), MAIN, frame, 2, 0, osd_indices(rng, 16, key=0),
+                    need=need)
+    read_all(run, run.stream_end + m.PARSE_DELAY + 60, lanes=(), link_names=("osd_late",
+                                                                             "frames"))
+    run.figures.append("OSD words expected late on main: %d" % late)
+    return run
+
+
+def run_config():
+    run = Run("config", 1010, """
+Registers and counters. Every link register of both links is written and
+read back, unmapped addresses read zero and ignore writes, counters are read,
+cleared by a write and read again, and a stray continuation word is counted
+in sb_bad_words. A WIN_X write arrives well after a frame start: the lines of
+that frame keep the old window and the next frame start loads the new one.
+""")
+    rng = run.rng
+    main = run.link([0, 1, 0, 1], Delivery(rng))
+    zone = run.link([1, 0, 1, 0], Delivery(rng))
+    lines = []
+    for source in (main, zone):
+        source.idle(20)
+        setup_block(source, rng, codewords=4, padding=330)
+    packets = []
+    for frame in range(2):
+        packets.append(video(rng, 0, 0, 8, frame_start=True))
+        for line in range(1, 4):
+            packet = video(rng, line, 0, 60)
+            lines.append(packet)
+            packets += [packet, gap(rng, 100)]
+    blocks = fill_blocks(main, packets, codewords=3)
+    main.errors(1, blocks[0][1], 3, violations=1)
+    main.errors(2, blocks[1][0], 2)
+    main.tail(2)
+    zone.block(m.SSB, 4, [gap(rng, 100), video(rng, 0, 0, 8, frame_start=True), gap(rng, 100)])
+    zone.tail(2)
+    run.place()
+
+    # Write and read back every link register
+    values = {}
+    for link in (MAIN, ZONE):
+        base = m.LINK_BASES[link]
+        for offset, mask in sorted(m.LINK_REGISTER_MASKS.items()):
+            if offset == 0 and link == MAIN:
+                continue
+            values[base + offset] = rng.getrandbits(48) & mask
+    values[m.LINK_BASES[MAIN] + 1] = 8 | (23 << 16)
+    values[m.LINK_BASES[MAIN] + 2] = 1 | (3 << 16)
+    values[m.LINK_BASES[MAIN] + 3] = 15
+    for address, value in sorted(values.items()):
+        run.write(20, address, value)
+    run.write(20, m.LINK_BASES[MAIN], 0x1)
+    values[m.LINK_BASES[MAIN]] = 0x1
+    end = run.stream_end + m.PARSE_DELAY + 60
+    for address in sorted(values):
+        run.read(end, address)
+    for address in (0x000, 0x0FF, 0x104, 0x150, 0x307, 0x3F8, 0x400, 0xFFF):
+        run.write(end + 1, address, rng.getrandbits(48))
+        run.read(end + 1, address)
+    run.stray(45, rng.getrandbits(64))
+
+    # Move the window after the first frame start
+    first_frame = [p for p in main.packets if p.kind == "video" and p.header >> 16 & 1][1]
+    moved = run.packet_time(first_frame) + 200
+    run.write(moved, m.LINK_BASES[MAIN] + 1, 40 | (55 << 16))
+    for packet in lines:
+        frame = 2 if packet in lines[:3] else 3
+        for x0 in (8, 40):
+            need = run.unit_time(packet, x0)
+            if frame == 2 and x0 == 40 or frame == 3 and x0 == 8:
+                continue
+            order = min(need - 700, moved - 1) if frame == 2 else None
+            run.osd(max(100, need - 900), MAIN, frame, packet.line, x0, osd_indices(rng, 16),
+                    need=need, order=order)
+
+    # Read, clear and read the counters again
+    middle = run.packet_time(lines[3]) - 150
+    run.read(middle, m.link_counter(MAIN, "frames"))
+    run.read(middle, m.lane_counter(1, "violation"))
+    run.write(middle, m.link_counter(MAIN, "frames"), 0)
+    run.write(middle, m.lane_counter(1, "violation"), 0)
+    run.read(middle + 1, m.link_counter(MAIN, "frames"))
+    run.read(middle + 1, m.lane_counter(1, "violation"))
+    run.read(end + 2, m.link_counter(MAIN, "frames"))
+    run.read(end + 2, m.SB_BAD_ADDRESS)
+    read_all(run, end + 2, lane_names=("violation", "corrected"), link_names=("frames",
+                                                                          "osd_late"))
+    return run
+
+
+def run_workload():
+    run = Run("workload", 1111, """
+Sustained workload. Every lane receives two characters every cycle with up to
+two characters of skew. Every codeword of every lane carries one to five
+symbol errors, some through code violations. Both links carry 600-pixel RGB
+lines with a 32-unit overlay window fed with OSD runs on every other line,
+audio packets on every line of which every other one is replaced, metadata
+packets, and copy on. The bench measures codeword_cycles over the sustained
+part and takes the activity for power.
+""")
+    rng = run.rng
+    deliveries = [Delivery(rng, full=True), Delivery(rng, full=True)]
+    main = run.link([0, 1, 2, 1], deliveries[0])
+    zone = run.link([2, 0, 1, 1], deliveries[1])
+    lines = {MAIN: [], ZONE: []}
+    sounds = {MAIN: [], ZONE: []}
+    for source in (main, zone):
+        link = source.link
+        setup_block(source, rng, codewords=9, padding=800)
+        packets = []
+        for line in range(1, 29):
+            if line % 12 == 0:
+                packets.append(video(rng, 0, 0, 8, frame_start=True))
+            packet = video(rng, line % 12, 0, 600)
+            sound = audio(rng, 400 + line)
+            lines[link].append(packet)
+            sounds[link].append(sound)
+            packets += [packet, sound, gap(rng, 6)]
+            if line % 3 == 0:
+                packets += [metadata(rng, 900 + line, 2)]
+        blocks = fill_blocks(source, packets, codewords=8, gaps={4: 1})
+        for block in blocks:
+            for codeword in block:
+                for lane in range(4):
+                    count = 1 + rng.randrange(5)
+                    source.errors(lane, codeword, count, violations=int(rng.random() < 0.15))
+        source.tail(2)
+    run.place()
+    for link in (MAIN, ZONE):
+        run.configure(20, link, 0x7, (100, 131, 1, 11), key=7, palette=palette(rng, 8))
+        for number, packet in enumerate(lines[link]):
+            if number % 2 == 0 and packet.line != 0:
+                need = run.unit_time(packet, 100)
+                run.osd(max(100, need - 700), link, 1 + (number + 1) // 12, packet.line, 100,
+                        osd_indices(rng, 32, key=7, key_share=0.1, colours=8), need=need)
+        for number, sound in enumerate(sounds[link]):
+            if number % 2 == 1:
+                need = run.packet_time(sound)
+                run.replace(max(100, need - 700), link, sound.number,
+                            [rng.getrandbits(64) for _ in range(4)], need=need)
+    read_all(run, run.stream_end + m.PARSE_DELAY + 60, lanes=(0, 5),
+             lane_names=("violation", "corrected", "uncorrectable", "stale", "missing"),
+             link_names=("osd_late", "repl_used", "repl_dropped", "copy_lost", "frames"))
+    return run
+
+
+
+RUNS = [
+    ("workload", run_workload),
+    ("errors", run_errors),
+    ("windows", run_windows),
+    ("copy", run_copy),
+    ("formats", run_formats),
+    ("skew", run_skew),
+    ("reset_core", run_reset_core),
+    ("reset_sb", run_reset_sb),
+    ("framing", run_framing),
+    ("osd_timing", run_osd_timing),
+    ("config", run_config),
+]
+
+
+def main(names):
+    for name, builder in RUNS:
+        if names and name not in names:
+            continue
+        print("run %s: building" % name, flush=True)
+        run = builder()
+        run.generate()
+        print("run %s: %d cycles, %d sideband words in, %d out" % (
+            name, run.cycles, len(run.words), len(run.sbout)), flush=True)
+
+
+if __name__ == "__main__":
+    main(sys.argv[1:])
