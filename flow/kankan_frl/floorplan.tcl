@@ -1,0 +1,145 @@
+# Top floorplan
+
+source [file join [file dirname [info script]] setup.tcl]
+
+# read the netlist
+read_views
+read_verilog $netlist
+link_design kankan_frl
+read_sdc $sdc_func
+source $platform_dir/setRC.tcl
+
+# add up the top's own cell and scan area, and find the partitions
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+set cell_area 0.0
+set lanes {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getName] eq "frl_lane"} {
+    regexp {(\d+)$} [$inst getName] -> lane
+    dict set lanes $lane $inst
+    continue
+  }
+  set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  if {[regexp {^DFFHQNx([123])_ASAP7_75t_(\w+)$} [$master getName] -> drive flavour]} {
+    set twin [$db findMaster SDFHx${drive}_ASAP7_75t_$flavour]
+    set area [expr {[$twin getWidth] * [$twin getHeight] / double($dbu * $dbu)}]
+  }
+  set cell_area [expr {$cell_area + $area}]
+}
+if {[lsort -integer [dict keys $lanes]] ne {0 1 2 3 4 5 6 7}} {
+  error "floorplan: expected partitions of lanes 0 to 7, found [dict keys $lanes]"
+}
+set lane_master [[dict get $lanes 0] getMaster]
+set lane_width [expr {[$lane_master getWidth] / double($dbu)}]
+set lane_height [expr {[$lane_master getHeight] / double($dbu)}]
+puts [format "floorplan: top cells with scan %.0f um2, partition %.3f x %.3f um" $cell_area $lane_width $lane_height]
+
+# lay out columns and rows: strips west and east, a channel below every row,
+# and the band above row 0 sized for all of the top's own cells, since the
+# strips and channels mostly hold edge registers, bus registers and buffers
+set row_height 0.27
+set site_width 0.054
+set core_width [expr {$site_width * ceil((2 * $edge_strip + 2 * $lane_width + $column_gap) / $site_width)}]
+set band [expr {max(4 * $row_height, $cell_area / ($band_utilization / 100.0) / $core_width)}]
+set array_height [expr {4 * ($lane_height + $row_gap)}]
+set core_height [expr {$row_height * ceil(($array_height + $band) / $row_height)}]
+set die_width [expr {$core_width + 2 * $core_margin}]
+set die_height [expr {$core_height + 2 * $core_margin}]
+puts [format "floorplan: core %.3f x %.3f um, band %.1f um, die %.3f x %.3f um, ratio %.2f" \
+  $core_width $core_height $band $die_width $die_height [expr {$die_width / $die_height}]]
+
+initialize_floorplan -site $site \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
+source $platform_dir/openRoad/make_tracks.tcl
+
+# place lane 2r west and 2r+1 east in row r, row 0 northmost, all R0
+set west_x [expr {$core_margin + $edge_strip}]
+set east_x [expr {$west_x + $lane_width + $column_gap}]
+dict for {lane inst} $lanes {
+  set row [expr {$lane / 2}]
+  set x [expr {$lane % 2 ? $east_x : $west_x}]
+  set y [expr {$core_margin + (3 - $row) * ($lane_height + $row_gap) + $row_gap}]
+  set x [expr {0.048 * round($x / 0.048)}]
+  set y [expr {0.048 * round($y / 0.048)}]
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0
+  $inst setPlacementStatus FIRM
+  set box [$inst getBBox]
+  dict set spans $lane [list [expr {[$box yMin] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+  create_blockage -region [list \
+    [expr {[$box xMin] / double($dbu) - $partition_halo}] [expr {[$box yMin] / double($dbu) - $partition_halo}] \
+    [expr {[$box xMax] / double($dbu) + $partition_halo}] [expr {[$box yMax] / double($dbu) + $partition_halo}]]
+  puts "floorplan: [$inst getName] in row $row at ([expr {[$box xMin] / double($dbu)}], [expr {[$box yMin] / double($dbu)}])"
+}
+
+# keep the band's logic out of the row channels, which hold the lane buses
+# and their buffers, and leave them to repair and legalization
+set core_right [expr {$core_margin + $core_width}]
+for {set row 0} {$row < 4} {incr row} {
+  set bottom [expr {$core_margin + (3 - $row) * ($lane_height + $row_gap)}]
+  create_blockage -region [list $west_x $bottom [expr {$east_x + $lane_width}] [expr {$bottom + $row_gap}]] -soft
+}
+
+# cut rows at the partitions and add taps
+# The rows between the two columns are cut away whole, so that no repair
+# buffer lands there and pins the buses of rows 1 to 3 into that channel,
+# where global routing overflowed. Those buses cross the partitions on M7.
+tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
+  -halo_width_x [expr {$column_gap / 2 + 0.1}] -halo_width_y $partition_halo
+
+# receive pins west and transmit pins east, each lane beside its partition
+# Lane 2r takes the upper half of row r on the west edge and the lower half on
+# the east edge, and lane 2r+1 the other halves, so the lane that crosses the
+# die does so in the channel below its row.
+set die_right [expr {$core_width + 2 * $core_margin}]
+dict for {lane span} $spans {
+  lassign $span bottom top
+  set middle [expr {($bottom + $top) / 2.0}]
+  if {$lane % 2} {
+    set rx_span "$bottom-$middle"
+    set tx_span "$middle-$top"
+  } else {
+    set rx_span "$middle-$top"
+    set tx_span "$bottom-$middle"
+  }
+  set_io_pin_constraint -pin_names [get_ports rx_lane${lane}_*] -region left:$rx_span
+  set_io_pin_constraint -pin_names [get_ports tx_lane${lane}_*] -region right:$tx_span
+  dict set pin_spans rx$lane [split $rx_span -]
+  dict set pin_spans tx$lane [split $tx_span -]
+}
+
+# sideband and clocks north, scan and test south
+set north [get_ports {sb_* clk_sb clk_core rst_core_n rst_sb_n}]
+set_io_pin_constraint -pin_names $north -region top:*
+set_io_pin_constraint -pin_names [get_ports {scan_* test_mode}] -region bottom:*
+place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
+
+# swap in the scan flops, before the fences, since a swapped flop is a new instance
+scan_swap
+
+# fence the edge registers into the strips beside their pins
+foreach lane [dict keys $lanes] {
+  foreach {side left right} [list rx $core_margin [expr {$core_margin + $edge_strip}] \
+                                  tx [expr {$core_right - $edge_strip}] $core_right] {
+    lassign [dict get $pin_spans $side$lane] bottom top
+    set region [odb::dbRegion_create $block ${side}_edge$lane]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region [expr {round($left * $dbu)}] [expr {round($bottom * $dbu)}] \
+      [expr {round($right * $dbu)}] [expr {round($top * $dbu)}]
+    set group [odb::dbGroup_create $region ${side}_edge$lane]
+    set members 0
+    foreach inst [$block getInsts] {
+      if {[regexp "^u_${side}_edge${lane}\[./\]" [$inst getName]]} {
+        $group addInst $inst
+        incr members
+      }
+    }
+    puts [format "floorplan: u_%s_edge%d, %d cells, fenced at x %.2f to %.2f, y %.2f to %.2f" \
+      $side $lane $members $left $right $bottom $top]
+  }
+}
+
+write_stage floorplan

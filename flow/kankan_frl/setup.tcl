@@ -1,0 +1,41 @@
+# Top settings
+
+source [file join [file dirname [info script]] .. common setup.tcl]
+source [file join [file dirname [info script]] .. common scan.tcl]
+
+# floorplan, in um: edge strips, channels and the band along the north edge
+set core_margin      2.16
+set edge_strip       8.64
+set column_gap       8.1
+set row_gap          8.1
+set partition_halo   1.0
+set band_utilization 65
+
+# taps
+set tap_distance 25
+
+# power grid: M7 to M9 straps, bumps of each rail on a 50 um pitch
+set strap_pitch 4.32
+set m7_pitch    10.8
+set bump_pitch  50.0
+
+# routing: M8 and M9 carry power only
+set signal_layers M2-M7
+set clock_layers  M4-M7
+set top_layer     M7
+
+# scan: one chain a lane, through its partition and a share of the band
+set scan_chains  8
+set first_stages {*sync.stage*}
+
+# placement: above the band's utilization, so that the band keeps its cells
+set place_density 0.75
+
+# clock tree and repair, in ps
+set clock_root    BUFx12f_ASAP7_75t_R
+set clock_buffers {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set setup_margin  10
+set hold_margin   10
+
+# routing
+set layer_adjustment 0.25
