@@ -1,9 +1,11 @@
 Kankan-FRL interface
 ====================
 
-This document gives every port of the top ``kankan_frl`` and of the lane
-partition ``frl_lane``, and every register. The formats and rules that the
-ports carry are in the design plan (Kankan-FRL design plan). All ports are
+The top ``kankan_frl`` takes eight receive lanes on its west edge and sends
+them on its east edge ``L`` cycles later, and it talks to the audio/OSD
+processor over the two sideband streams on its north edge. Each lane runs
+through one ``frl_lane`` partition. The formats and rules that the ports
+carry are in the design plan (Kankan-FRL design plan). All ports are
 synchronous to ``clk_core`` unless a table says otherwise.
 
 Top ports
@@ -16,26 +18,26 @@ Port                                Dir   Width    Meaning
 ``clk_sb``                          in    1        sideband clock, 400 MHz, asynchronous
 ``rst_core_n``                      in    1        core reset, active low, asynchronous assertion
 ``rst_sb_n``                        in    1        sideband reset, active low, asynchronous assertion
-``rx_laneN_valid`` (N = 0 to 7)     in    2        characters present; bit 1 only with bit 0
+``rx_laneN_valid`` (N = 0 to 7)     in    2        characters present, bit 1 only with bit 0
 ``rx_laneN_data``                   in    36       bits 17:0 the first character, 35:18 the second
 ``tx_laneN_valid``                  out   2        as ``rx_laneN_valid``, ``L`` cycles later
-``tx_laneN_data``                   out   36       as ``rx_laneN_data``; bits of an empty slot are zero
+``tx_laneN_data``                   out   36       as ``rx_laneN_data``, bits of an empty slot zero
 ``sb_in_valid``                     in    1        ``clk_sb``
-``sb_in_ready``                     out   1        ``clk_sb``
-``sb_in_first``                     in    1        ``clk_sb``; first word of a packet
+``sb_in_ready``                     out   1        ``clk_sb``, from a register
+``sb_in_first``                     in    1        ``clk_sb``, first word of a packet
 ``sb_in_data``                      in    64       ``clk_sb``
-``sb_out_valid``                    out   1        ``clk_sb``
+``sb_out_valid``                    out   1        ``clk_sb``, from a register
 ``sb_out_ready``                    in    1        ``clk_sb``
-``sb_out_first``                    out   1        ``clk_sb``; first word of a packet
+``sb_out_first``                    out   1        ``clk_sb``, first word of a packet
 ``sb_out_data``                     out   64       ``clk_sb``
-``scan_en``                         in    1        scan shift enable; also the clock gates' test enable
+``scan_en``                         in    1        scan shift enable and the clock gates' test enable
 ``scan_in``                         in    8        scan chain inputs
 ``scan_out``                        out   8        scan chain outputs
 ``test_mode``                       in    1        bypasses the reset synchronizers
 =================================== ===== ======== ==========================================
 
-Lanes 0 to 3 form the main link, in that order of ``cfg_lane_index``; lanes 4
-to 7 form the zone-2 link.
+Lanes 0 to 3 form the main link, in that order of ``cfg_lane_index``, and
+lanes 4 to 7 form the zone-2 link.
 
 Lane partition ports
 --------------------
@@ -48,41 +50,61 @@ Port                        Dir   Width Meaning
 ``rx_valid``                in    2     characters present
 ``rx_data``                 in    36    two characters, slot 0 in bits 17:0
 ``tx_valid``                out   2     ``LANE_LATENCY`` cycles after ``rx_valid``
-``tx_data``                 out   36    slot 0 in bits 17:0; empty slots are zero
-``cfg_lane_index``          in    2     index in the link; selects the scrambler seed
+``tx_data``                 out   36    slot 0 in bits 17:0, empty slots zero
+``cfg_lane_index``          in    2     index in the link, which selects the scrambler seed
 ``dec_valid``               out   2     a character in slot i
-``dec_kind``                out   4     per slot, bits 2i+1:2i: 0 payload, 1 parity,
-                                        2 control, 3 unframed data
-``dec_data``                out   32    per slot, bits 16i+15:16i: corrected payload
-                                        (payload, parity), received body (unframed),
-                                        control code 0 SR, 1 SSB, 2 GAP (control)
-``dec_tag``                 out   8     per slot, bits 4i+3:4i: the data character's tag
-``dec_bad``                 out   2     per slot: the character's codeword will not be
+``dec_kind``                out   4     per slot, bits 2i+1:2i (0 payload, 1 parity,
+                                        2 control, 3 unframed data)
+``dec_data``                out   32    per slot, bits 16i+15:16i, the corrected payload
+                                        (payload, parity), the received body (unframed)
+                                        or the control code (0 SR, 1 SSB, 2 GAP)
+``dec_tag``                 out   8     per slot, bits 4i+3:4i, the data character's tag,
+                                        0 for a control character
+``dec_bad``                 out   2     per slot, the character's codeword will not be
                                         corrected (uncorrectable, framing error, late)
-``spl_valid``               in    2     a decision in slot i (bit 1 only with bit 0)
-``spl_tag``                 in    8     per slot: the tag of the character it is for
-``spl_mask``                in    4     per slot, bits 2i+1:2i: bit 1 high byte, bit 0 low byte
-``spl_data``                in    32    per slot: replacement payload
-``sts_code_violation``      out   2     one cycle per slot: a code violation entered
-``sts_framing_error``       out   1     one cycle: a framing error
-``sts_cw_corrected``        out   1     one cycle: a codeword with errors was corrected
-``sts_cw_uncorr``           out   1     one cycle: a codeword was uncorrectable
-``sts_cw_late``             out   1     one cycle: a codeword was late
-``sts_decision_stale``      out   2     one cycle per dropped stale decision
-``sts_decision_missing``    out   2     one cycle per data character with no decision
+``spl_valid``               in    2     a decision in slot i, bit 1 only with bit 0
+``spl_tag``                 in    8     per slot, the tag of the character it is for
+``spl_mask``                in    4     per slot, bits 2i+1:2i (bit 1 high byte, bit 0 low byte)
+``spl_data``                in    32    per slot, the replacement payload
+``sts_code_violation``      out   2     one cycle per slot, a code violation entered
+``sts_framing_error``       out   1     one cycle, a framing error
+``sts_cw_corrected``        out   1     one cycle as read B passes the first character
+                                        of a codeword whose errors were corrected
+``sts_cw_uncorr``           out   1     one cycle as read B passes the first character
+                                        of an uncorrectable codeword
+``sts_cw_late``             out   1     one cycle as read A reaches a late codeword
+``sts_decision_stale``      out   2     stale decisions dropped this cycle, as a count of
+                                        ones (01 one, 11 two)
+``sts_decision_missing``    out   2     one cycle per slot, a data character with no
+                                        matching decision
 ``scan_en``                 in    1     scan shift enable and clock gate test enable
 ``scan_in``                 in    4     scan chain inputs
 ``scan_out``                out   4     scan chain outputs
 =========================== ===== ===== =================================================
 
+Port timing in the testbench
+----------------------------
+
+The testbench changes inputs and resets, and samples outputs, at the falling
+clock edge. It checks these port rules around a reset:
+
+* ``tx_laneN_valid`` is low from the second cycle of a core reset on.
+* ``sb_in_ready`` and ``sb_out_valid`` are low once a reset has been seen low
+  at two successive falling edges of ``clk_sb``.
+* no port takes a transfer while the logic behind it is in reset, and a
+  transfer offered in the first cycle after ``sb_in_ready`` rises is taken.
+
 Registers
 ---------
 
-Registers are written by CONFIG_WRITE and read by CONFIG_READ packets on the
-sideband. Addresses are 12 bits and data 48 bits. A read of an unmapped
-address returns zero, and a write to one is ignored. Link registers exist
-once for each link, at base ``0x100`` (main) and ``0x200`` (zone-2). They
-take effect at the link's next frame start.
+You write a register with a CONFIG_WRITE packet on the sideband and read it
+with a CONFIG_READ packet. Addresses are 12 bits. A write keeps data bits 35:0 and ignores the
+rest, and a read returns the register in bits 35:0 of READ_DATA with bits 47:36
+zero. A read of an unmapped address returns zero, and a write to one is
+ignored. ``config_regs`` takes at most one word every other cycle.
+
+Link registers exist once for each link, at base ``0x100`` (main) and
+``0x200`` (zone-2). The link loads them at its next frame start.
 
 ======== ============== ====== ==============================================
 Offset   Name           Bits   Meaning
@@ -98,9 +120,12 @@ Offset   Name           Bits   Meaning
 0x10+i   PALETTE_i      35:0   colour table entry i, 0 to 15
 ======== ============== ====== ==============================================
 
-Counters are 16 bits, saturate, and are cleared by a CONFIG_WRITE to their
-address. An event in the cycle of the clearing write is counted after the
-clear.
+Counters
+--------
+
+The top has 69 counters, seven for each lane, six for each link and one for
+the sideband. Each is 16 bits wide, saturates at ``0xFFFF`` and is read in
+bits 15:0. A CONFIG_WRITE to a counter's address clears it, whatever its data.
 
 ============================ =================================================
 Address                      Counter
@@ -112,11 +137,105 @@ Address                      Counter
 0x300 + 8n + 4               codewords late
 0x300 + 8n + 5               stale decisions
 0x300 + 8n + 6               missing decisions
-0x380 + 8k + 0 (link k)      ``link_unlock``: losses of lock
-0x380 + 8k + 1               ``osd_late``: OSD words dropped late
-0x380 + 8k + 2               ``repl_dropped``: replacements dropped
-0x380 + 8k + 3               ``repl_used``: replacements used
-0x380 + 8k + 4               ``copy_lost``: packets not copied
+0x380 + 8k + 0 (link k)      ``link_unlock``, losses of lock and failed alignments
+0x380 + 8k + 1               ``osd_late``, OSD words dropped late
+0x380 + 8k + 2               ``repl_dropped``, replacements dropped
+0x380 + 8k + 3               ``repl_used``, replacements used
+0x380 + 8k + 4               ``copy_lost``, packets not copied
 0x380 + 8k + 5               frames
-0x3F0                        ``sb_bad_words``: sideband words dropped
+0x3F0                        ``sb_bad_words``, sideband words dropped
 ============================ =================================================
+
+The stale decision counter adds the ones of ``sts_decision_stale``, so it
+counts every dropped decision. ``osd_late`` and ``copy_lost`` take at most one
+event a link in a cycle.
+
+Requests that meet
+------------------
+
+The table gives the outcome wherever two requests can meet on one address or
+resource. Where the order is free, the testbench keeps the two requests apart
+or accepts either outcome.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 32 50
+
+   * - Resource
+     - Requests
+     - Outcome
+   * - Splice queue
+     - a decision pushed in the cycle in which the queue holds 32
+     - The decision is lost, even when read B pops an entry in that cycle,
+       because room is counted before the pops.
+   * - Splice queue
+     - a decision on ``spl_*`` and read B reaching its character
+     - A decision on ``spl_*`` in cycle t is used by read B in cycle t+1 or
+       later. The four head entries are held in registers and compared with
+       the next cycle's tags ahead of time.
+   * - Splice queue
+     - both slots of a cycle finding stale decisions
+     - At most two stale decisions are dropped in a cycle, shared by the two
+       slots in slot order. A decision that is still stale waits for the
+       next cycle's drops.
+   * - Error table
+     - a new codeword's allocation and the entry's previous codeword
+     - In normal operation they never meet. A codeword id is used again
+       eight codewords later, at least 130 cycles after read B has passed the
+       previous holder. Only framing errors can start eight codewords within
+       the life of one entry, and the outcome for the earlier codeword is
+       then free.
+   * - Error table
+     - a verdict written and read A looking up the codeword's first
+       character in the same cycle
+     - The lookup does not see the verdict, so the codeword is late. A late
+       codeword stays late when its verdict arrives.
+   * - Destination queue
+     - a word pushed from the sideband and words popped by a link
+     - Both take place. A link sees only the words of whole packets.
+   * - Destination queue
+     - a packet sent without credit
+     - The packet and its later words are dropped, and the credits spent on
+       them are lost until the next RESTART.
+   * - Destination queue
+     - either reset and an open packet
+     - The queue rolls back to its last whole packet, and the dropped words
+       are returned as credits. A core reset empties the queue.
+   * - Copy buffer
+     - a header reserving room and the sideband draining a word in the same
+       cycle
+     - The drained word is free from the next cycle on, so the reservation
+       does not count it.
+   * - Copy buffer
+     - two copy losses of one link in one cycle
+     - ``copy_lost`` counts one.
+   * - ``sb_out``
+     - RESTART, READ_DATA, CREDIT, FRAME and COPY words waiting together
+     - They are sent in that order of priority, FRAME of main before zone-2,
+       and COPY packets from the two links in turn. A COPY packet that has
+       started is sent whole before any other word.
+   * - Link settings
+     - a configuration write and a frame start
+     - Each setting takes the register's value in the cycle in which the
+       frame start reaches the stage that uses it, and a write landing in
+       that cycle is not seen. The settings load over stages 3 to 6, so a
+       write landing while the frame start passes can reach some settings of
+       that frame and not others. From the ports the order is free. Write
+       the link registers between frames.
+   * - Frame counter
+     - two frame starts in one cycle
+     - One FRAME word is sent and the frame number goes up by 2.
+   * - Counter
+     - a clear and an event
+     - Every counter registers its event before counting it. The clear lands
+       one cycle after ``config_regs`` takes the write, and an event that
+       reaches the counter in that cycle is counted after the clear. From
+       the ports the order is free.
+   * - Counter
+     - a read right after a clear
+     - The read sees zero, because ``config_regs`` takes at most one word
+       every other cycle.
+   * - OSD queue
+     - several late index words
+     - At most one word is dropped as late in a cycle, and ``osd_late``
+       counts each.

@@ -11,9 +11,11 @@ entered its receive pin.
 
 The design is built on ASAP7 as eight copies of one hardened lane partition
 (``frl_lane``) and a top (``kankan_frl``). This document is the
-specification: the line format, the packet layer, the sideband protocol, the
-latency, reset, floorplan and clocking. Ports and registers are listed in the
-interface document (Kankan-FRL interface).
+specification, with its floorplan and clocking. The ports, registers and
+counters, and the outcome wherever two requests meet on one resource, are
+given in the interface document (Kankan-FRL interface). What you need to
+place the design in a chip is in the integration notes (Kankan-FRL
+integration notes).
 
 Parameters
 ----------
@@ -25,8 +27,9 @@ Name                  Value    Meaning
 ``L``                 222      cycles from ``rx_laneN_*`` pins to ``tx_laneN_*`` pins
 ``LANE_LATENCY``      220      cycles from a lane's ``rx_`` pins to its ``tx_`` pins
 ``DEC_LATENCY``       192      cycles from a lane's ``rx_`` pins to its ``dec_`` pins
-``SPLICE_DEADLINE``   21       cycles from ``dec_`` to the last ``spl_`` cycle a decision is used
-``D_A``, ``D_B``      185, 208 buffer slot delays of read A and read B
+``D_A``               185      buffer slot delay of read A
+``D_B``               208      buffer slot delay of read B
+``SPLICE_DEADLINE``   21       cycles from ``dec_`` to the last ``spl_`` cycle a decision is used in
 ``TOP_LOOP``          8        cycles from ``dec_`` to ``spl_`` for the last lane of a column
 ===================== ======== ==============================================
 
@@ -57,20 +60,21 @@ Header Body                                 Character
 00, 11 anything else                        code violation
 ====== ==================================== ===================================
 
-========= =========== ========================================================
-Control   Code K      Meaning
-========= =========== ========================================================
-SR        ``16'h3C5A`` scrambler reset; also starts a super block
+========= ============ =======================================================
+Control   Code K       Meaning
+========= ============ =======================================================
+SR        ``16'h3C5A`` scrambler reset, which also starts a super block
 SSB       ``16'hC3A5`` super block start
 GAP       ``16'h55AA`` filler between codewords
-========= =========== ========================================================
+========= ============ =======================================================
 
 Every control code has eight ones, so its two forms have disparity -1 and +1.
 
 A code violation is counted and then handled as a data character whose body
 is the received bits 15:0 as they stand. It advances the descrambler and takes
-its place in the codeword, where RS decoding can correct it. When its codeword
-is not corrected it is sent on exactly as received, all 18 bits.
+its place in the codeword, where RS decoding can correct it. In a corrected
+codeword it leaves as a corrected data character. When its codeword is not
+corrected it is sent on exactly as received, all 18 bits.
 
 Running disparity
 ~~~~~~~~~~~~~~~~~
@@ -84,6 +88,10 @@ chooses each character's form from RD before that character:
   ``10,~B``. If RD <= 0, send ``01,B`` when P >= 8, else ``10,~B``.
 * control K: ``00,K`` when RD > 0, else ``11,~K``.
 * a code violation that is passed on is sent as received.
+
+Every data and control character takes its form from RD, including the
+characters of uncorrectable, late and unframed codewords. Only a passed-on
+code violation keeps all 18 received bits.
 
 Scrambling
 ~~~~~~~~~~
@@ -99,12 +107,12 @@ character advances the LFSR once. Control characters do not advance it.
 Each SR loads the state before the next data character with the seed of the
 lane's index in its link (``cfg_lane_index``):
 
-===== =========== ===== ===========
-Index Seed        Index Seed
-===== =========== ===== ===========
+===== ============ ===== ============
+Index Seed         Index Seed
+===== ============ ===== ============
 0     ``16'hFFFF`` 2     ``16'h5A3C``
 1     ``16'hC3A5`` 3     ``16'h1234``
-===== =========== ===== ===========
+===== ============ ===== ============
 
 The body of a data character is the payload XOR the keystream word.
 
@@ -115,28 +123,34 @@ Payload and parity symbols are bytes. A data character carries two symbols,
 its high byte first. Codewords are RS(198,188) over GF(2^8) with field
 polynomial x^8+x^4+x^3+x^2+1 (``0x11D``), alpha = ``0x02`` and generator
 g(x) = (x - alpha^0)(x - alpha^1)...(x - alpha^9), so t = 5. A codeword is 99
-data characters: 94 payload characters (188 symbols), then 5 parity
+data characters, 94 payload characters (188 symbols) followed by 5 parity
 characters (10 symbols). The first symbol sent is the coefficient of x^197,
-and the code is systematic: c(x) = m(x) x^10 + (m(x) x^10 mod g(x)).
+and the code is systematic, c(x) = m(x) x^10 + (m(x) x^10 mod g(x)).
 
 Framing
 ~~~~~~~
 
-A lane is framed or unframed. It is unframed after reset. An SR frames it,
-and the data characters after an SR or SSB form back-to-back codewords. GAP
-characters may stand between codewords. While framed, a control character
-that arrives inside a codeword (after its first and before its last
-character) is a framing error: that codeword is passed unchanged, the lane
-becomes unframed, and it stays unframed until the next SR, which reloads the
-descrambler. An SSB does not reframe an unframed lane, because a character
-lost or gained inside a codeword leaves the descrambler out of step with the
-source. An SR or SSB at a codeword boundary of a framed lane starts a super
-block and changes nothing else.
+A lane is framed or unframed, and it is unframed after reset. An SR frames
+it, and the data characters after an SR or SSB form back-to-back codewords.
+GAP characters may stand between codewords. A codeword's span is the cycle of
+its last character minus the cycle of its first.
 
-An unframed lane passes its characters unchanged at the same fixed latency:
-data characters keep their body, control characters keep their code, code
-violations are sent as received. Only the form of data and control
-characters follows the transmitter's RD.
+A control character inside a codeword of a framed lane (after its first and
+before its last character) is a framing error for that codeword, which then
+passes unchanged. What follows depends on the control character:
+
+* an SR reloads the seed and frames the lane again at once, so a new codeword
+  starts with the next data character.
+* a GAP or SSB leaves the lane unframed until the next SR. An SSB does not
+  reframe the lane, because a character lost or gained inside a codeword
+  leaves the descrambler out of step with the source.
+
+At a codeword boundary of a framed lane an SR reloads the seed and starts a
+super block, and an SSB starts a super block.
+
+An unframed lane passes its characters unchanged at the same fixed latency.
+Data characters keep their body, control characters keep their code and code
+violations are sent as received.
 
 Since a codeword is 99 characters, one cycle can end a codeword and begin the
 next, and every unit handles that.
@@ -145,13 +159,17 @@ Delivery
 ~~~~~~~~
 
 The receive PHY delivers up to two characters a cycle on ``rx_*_valid``
-(bit 1 set only with bit 0). At the 12 Gbps lane rate a lane gets 0.629
-characters a cycle on average. The PHY guarantees that any 99 consecutive
-data characters arrive within 159 cycles of each other, which is a
-codeword's span at 12 Gbps with the PHY's delivery pattern. A codeword whose
-span is at most 159 cycles is decoded in time. A codeword whose span exceeds
-175 cycles is late: it passes as received, with no correction or splice, and
-``sts_cw_late`` pulses. Between the two the outcome is not specified.
+(bit 1 set only with bit 0). The binding rule for the PHY is that any 99
+consecutive data characters arrive within 159 cycles, which is a codeword's
+span at the 12 Gbps lane rate with the PHY's delivery pattern. The 12 Gbps
+average of 0.629 characters a cycle does not give this by itself, because an
+SR or SSB between codewords takes a character's place, so the PHY must
+deliver slightly faster than that average.
+
+A codeword whose span is at most 159 cycles is decoded in time. A codeword
+whose span exceeds 175 cycles is late, which means that it passes as
+received, with no correction or splice. Between the two the outcome is not
+specified.
 
 Lane data path
 --------------
@@ -160,57 +178,98 @@ Every character that enters a lane leaves it ``LANE_LATENCY`` cycles later in
 the same slot of ``tx_valid`` and ``tx_data``. A cycle with no character in
 leaves a cycle with no character out.
 
+Lane pipeline
+~~~~~~~~~~~~~
+
+The table counts cycles from c, the cycle in which a character is on the
+lane's ``rx_`` pins. "Last" is the cycle in which the codeword's last
+character is on the pins.
+
+================================================== ===========================
+Step                                               Cycle
+================================================== ===========================
+receive register                                   c+1
+decode and descramble                              c+2
+framer register, buffer write, syndrome input,     c+3
+error table allocation
+syndromes done                                     last+4
+key equation solved                                last+14
+Chien and Forney verdict (16 positions a cycle,    by last+30
+13 groups, 4 cycles of latency)
+verdict and error values readable in the table     last+31
+read A address, macro data, bank select and fill   c+188, c+189, c+190
+read A corrector lookup                            c+191
+``dec_`` register                                  c+192
+read B address, macro data, bank select            c+211, c+212, c+213
+corrector, verdict and splice                      c+214
+parity encoder                                     c+215 to c+217
+scramble and ones count                            c+218
+disparity and form                                 c+219
+``tx_`` register                                   c+220
+================================================== ===========================
+
 Decoding and correction
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 Each framed codeword gets a verdict:
 
-* correctable: the syndrome is zero, or the key equation gives an error
+* correctable, when the syndrome is zero, or the key equation gives an error
   locator of degree at most 5 whose roots among the 198 positions equal its
   degree. The errors are corrected.
-* uncorrectable: any other case. The codeword leaves exactly as received,
-  parity included, and is never spliced. ``sts_cw_uncorr`` pulses once.
+* uncorrectable, in any other case. The codeword leaves exactly as received,
+  parity included, and is never spliced.
 
-The Chien search tests 16 positions a cycle, so the verdict and every error
-value of a codeword in time are known before read A reaches its first
-character. Read A sends every character to the top on ``dec_*``,
-``DEC_LATENCY`` cycles after it entered, corrected, and marks with
-``dec_bad`` every character of a codeword that will not be corrected
-(uncorrectable, framing error or late). A codeword is late when its verdict is
-not known as read A reaches its first character. The top therefore never acts
-on a damaged header: from a column that holds a bad character it returns mask
-zero on all four lanes until the next SR or SSB column.
+The error table holds the verdict and up to five (position, value) pairs of
+eight codewords, named by a 3-bit codeword id. Read A sends every character
+to the top on ``dec_*``, ``DEC_LATENCY`` cycles after it entered, corrected,
+and marks with ``dec_bad`` every character of a codeword that will not be
+corrected (uncorrectable, framing error or late). A codeword is late when its
+verdict is not in the table as read A looks up its first character. The top
+therefore never acts on a damaged header, because from a column that holds a
+bad character it returns mask zero on all four lanes until the next SR or SSB
+column.
 
-Read B, ``D_B - D_A`` = 23 cycles later, applies the verdict, the corrections
-and the top's splice decision, and the encoder gives a correctable codeword
-new parity over its spliced payload. Parity characters are never spliced.
+Read B, ``D_B - D_A`` cycles later, applies the verdict, the corrections and
+the top's splice decision, and the encoder gives a correctable codeword new
+parity over its spliced payload. Parity characters are never spliced.
+
+``sts_cw_corrected`` and ``sts_cw_uncorr`` pulse as read B passes the
+codeword's first character. ``sts_cw_late`` pulses at read A. A late codeword
+and a codeword with a framing error pulse neither ``sts_cw_corrected`` nor
+``sts_cw_uncorr``.
 
 Splice decisions
 ~~~~~~~~~~~~~~~~
 
 Every data character sent on ``dec_*`` carries a 4-bit tag, which counts data
-characters modulo 16 from reset. The top returns exactly one decision for
-each data character of each lane on ``spl_*``, in that lane's character
-order, with the character's tag. A decision holds 16 bits of replacement
-payload and a mask bit for each symbol (bit 1 for the high byte). The lane
-queues up to 32 decisions. When read B reaches a data character, the lane
-drops queued decisions whose tag is older (1 to 7 behind, modulo 16) and
-counts each in ``sts_decision_stale``. If the head's tag then matches, the
-decision is used and popped. Otherwise nothing is spliced and
-``sts_decision_missing`` pulses. A decision that arrives on ``spl_*`` more than
-``SPLICE_DEADLINE`` cycles after its character was on ``dec_*`` is stale. A
-decision pushed into a full queue is lost and counted as missing when its
-character passes.
+characters modulo 16 from reset. Control characters carry tag 0. The top
+returns exactly one decision for each data character of each lane on
+``spl_*``, in that lane's character order, with the character's tag. A
+decision holds 16 bits of replacement payload and a mask bit for each symbol
+(bit 1 for the high byte).
 
-Only payload symbols of correctable framed codewords are spliced: the mask is
-ignored for parity characters, uncorrectable, late and unframed codewords.
-The top returns mask zero for all of these anyway.
+The lane queues up to 32 decisions, and a decision pushed into a full queue is
+lost. A decision on ``spl_*`` in cycle t can be used by read B in cycle t+1,
+so a decision is in time when it is on ``spl_*`` no later than
+``SPLICE_DEADLINE`` cycles after its character was on ``dec_*``.
+
+When read B reaches the data characters of a cycle, it takes them in slot
+order. For each one, queued decisions at the head whose tag is 1 to 7 behind
+the character's tag (modulo 16) are dropped as stale, at most two in a cycle
+shared by both slots. Then, if the head's tag equals the character's tag, the
+decision is used and popped. Otherwise nothing is spliced into that character
+and ``sts_decision_missing`` pulses for its slot.
+
+A decision is applied only to payload characters of framed, correctable codewords
+that are not late. Parity characters, characters of uncorrectable or late
+codewords and unframed characters still consume a matching decision, and
+their mask is ignored. The top returns mask zero for all of these anyway.
 
 The lane buffer
 ~~~~~~~~~~~~~~~
 
 The buffer is a delay line of 256 cycle slots in two ``fakeregfile_128x64``
-1R1W macros behind the ``sram_1r1w_128x64`` wrapper, even slots in bank 0,
+1R1W macros behind the ``sram_1r1w_128x64`` wrapper, even slots in bank 0 and
 odd slots in bank 1. Every cycle writes one slot, whether it holds characters
 or not. Read A and read B read slots ``D_A`` and ``D_B`` cycles old. Since
 ``D_B - D_A`` is odd they read different banks in every cycle, and each bank
@@ -226,53 +285,66 @@ removed, and stops on any use of that shape.
 Link layer (top)
 ----------------
 
-Deskew
-~~~~~~
+Each link (``frl_link``) takes the ``dec_*`` streams of its four lanes and
+returns their ``spl_*`` decisions. Between the pins, the loop holds one bus
+register on ``dec_``, six link stages and one bus register on ``spl_``, which
+gives ``TOP_LOOP``:
 
-Each link has four deskew FIFOs of eight characters, one per lane, fed by the
-lanes' ``dec_*`` streams. Unlocked, each FIFO discards characters until an SR
-or SSB is at its head. When all four heads hold the same SR or SSB within a
-skew of four characters (the first lane's control character has been followed
+===== ======================================================================
+Stage Work
+===== ======================================================================
+1     deskew write and column pop
+2     parser (packet state, hold, packing columns into two stream slots)
+3     unit positions (bit offset, pixel of each unit, window check)
+4     OSD matching
+5     palette lookup, format placement, coarse shift, audio words
+6     fine shift, merge, map to lane slots
+===== ======================================================================
+
+The first columns after a lock can take seven or eight cycles through the
+link instead of six, which stays within the splice deadline.
+
+Deskew and lock
+~~~~~~~~~~~~~~~
+
+Each link has four deskew FIFOs of eight characters, one per lane. While the
+link is unlocked, arriving characters are discarded until an SR or SSB is at
+a FIFO's head. When all four heads hold the same SR or SSB and the skew is at
+most four characters (the first lane's control character has been followed
 by at most four more characters on that lane when the last lane's arrives),
-the link locks and pops that column. Locked, a column (one character from
+the link locks and pops that column. Otherwise the alignment fails, it is
+counted, and the heads are discarded. Locked, a column (one character from
 each lane) is popped when all four FIFOs hold one, two columns a cycle at
 most.
 
-The link drops lock, counts the event in ``link_unlock`` and goes back to the
-unlocked search when:
-
-* the skew at alignment exceeds four characters,
-* a FIFO fills,
-* a popped column holds different character kinds, such as a control
-  character on some lanes only, or payload on one lane and parity or an
-  unframed character on another.
-
-While the link is unlocked, decisions are still returned for every data
-character, with mask zero. The lock check uses characters only, so a link
-locks again at the next SR or SSB.
+A FIFO that holds seven or more characters discards two a cycle. A locked
+link then unlocks. A popped column of mixed kinds or of different control
+codes also drops lock. Every loss of lock and every failed alignment counts
+once in ``link_unlock``. From a loss of lock to the next lock, every decision
+of the link has mask zero. The lock check uses characters only, so a link
+locks again at the next SR or SSB column.
 
 Packets
 ~~~~~~~
 
-The payload of a locked link is a stream of columns: each payload column
-holds the four lanes' payload characters in lane order, eight bytes, with
-lane 0's high byte as byte 0 (bits 63:56). Parity and control columns are not
-part of the stream. The packet layer restarts at every SR or SSB column, where
-a header is expected.
+Only columns in which all four characters are payload form the packet
+stream, eight bytes a column with lane 0's high byte as byte 0 (bits 63:56).
+Unframed, parity and control columns are skipped. The packet layer restarts
+at every SR or SSB column, where a header is expected.
 
 A packet is a header column and ``length`` payload columns.
 
 ========= ====================================================================
 Bits      Header field
 ========= ====================================================================
-63:60     type: 0 gap, 1 video, 2 DSC video, 3 audio samples, 4 metadata,
-          others reserved
-59:48     length: payload columns that follow (0 to 4095)
+63:60     type (0 gap, 1 video, 2 DSC video, 3 audio samples, 4 metadata,
+          others reserved)
+59:48     length, the payload columns that follow (0 to 4095)
 47:36     video, DSC: line number
 35:22     video, DSC: first pixel
-21:20     video: sampling, 0 RGB 4:4:4, 1 YCbCr 4:4:4, 2 YCbCr 4:2:2,
-          3 YCbCr 4:2:0
-19:18     video: component depth, 0 8 bits, 1 10 bits, 2 12 bits, 3 reserved
+21:20     video: sampling (0 RGB 4:4:4, 1 YCbCr 4:4:4, 2 YCbCr 4:2:2,
+          3 YCbCr 4:2:0)
+19:18     video: component depth (0 8 bits, 1 10 bits, 2 12 bits, 3 reserved)
 16        video, DSC: frame start
 47:32     audio, metadata: packet number
 ========= ====================================================================
@@ -281,6 +353,16 @@ Reserved types and all their payload pass untouched. An audio sample packet
 has at most 4 payload columns. The source sends at most two audio sample
 packets back to back, at least 16 other columns before the next, and at most
 three in any 128 payload columns.
+
+Hold on a damaged codeword
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A column that holds a character marked ``dec_bad`` starts a hold. From that
+column up to the next SR or SSB column every decision of the link has mask
+zero, and the packet layer does nothing (no headers, frame starts, copies or
+OSD use). It restarts at that SR or SSB column. A packet cut short by the
+hold loses its copy, which is counted in ``copy_lost``. The unused words of
+its replacement are dropped without being counted.
 
 Video pixels
 ~~~~~~~~~~~~
@@ -297,10 +379,10 @@ Sampling   Unit                 Pixels       Bits at 8/10/12
 4:2:0      Y0 Y1 C              2            24 / 30 / 36
 ========== ==================== ============ ============
 
-C0, C1, C2 are R, G, B for RGB and Y, Cb, Cr for YCbCr. In 4:2:0, C is Cb on
-even lines and Cr on odd lines. Unit u of a packet is pixel
+C0, C1 and C2 are R, G and B for RGB and Y, Cb and Cr for YCbCr. In 4:2:0, C
+is Cb on even lines and Cr on odd lines. Unit u of a packet is pixel
 ``first_pixel + u`` (4:4:4) or ``first_pixel + 2u`` (4:2:2, 4:2:0). Only units
-that lie wholly inside the payload count; the bits after the last one are
+that lie wholly inside the payload count, and the bits after the last one are
 padding and pass untouched. A unit can end inside a symbol or a column.
 
 DSC video packets pass untouched.
@@ -310,11 +392,10 @@ Overlay
 
 Each link has an overlay window (``win_x0``, ``win_x1``, ``win_y0``,
 ``win_y1``, inclusive, in pixels and lines), a key index and a colour table of
-16 entries of 36 bits, loaded by the processor in the video's own format:
-bits 35:24 C0 (R or Y), 23:12 C1 (G or Cb), 11:0 C2 (B or Cr). At depth d a
-component takes the low d bits of its field. For 4:2:2 both Y take the
-entry's Y. For 4:2:0 both Y take its Y and C takes Cb on even lines and Cr on
-odd lines.
+16 entries of 36 bits, loaded by the processor in the video's own format
+(bits 35:24 C0, 23:12 C1, 11:0 C2). At depth d a component takes the low d
+bits of its field. For 4:2:2 both Y take the entry's Y. For 4:2:0 both Y take
+its Y and C takes Cb on even lines and Cr on odd lines.
 
 A unit is inside the window when its line and its first pixel are. A unit
 inside the window, with overlay enabled and an OSD index for it that is not
@@ -326,41 +407,60 @@ replaced.
 OSD data
 ~~~~~~~~
 
-OSD data arrives on the sideband in runs: a run header word gives the link,
-a 4-bit frame number, the line and the first pixel, followed by one to seven
-index words. An index word holds 16 4-bit palette indices, index i in bits
-63-4i to 60-4i, for 16 consecutive units. Each link counts frame starts
-modulo 16 and reports each on ``sb_out`` with its number (FRAME word).
+OSD data arrives on the sideband in runs. A run header word, marked by
+``sb_in_first``, gives the link, a 4-bit frame number, the line and the first
+pixel, and one to seven index words follow it. An index word holds 16 4-bit
+palette indices, index i in bits 63-4i to 60-4i. Index k of a run is for pixel
+``first + k`` (4:4:4) or ``first + 2k`` (4:2:2, 4:2:0), in the format of the
+video packet being parsed.
 
 The position of an index is (frame, line, pixel). When the parser reaches a
 unit of a video packet inside the window, it compares that unit's position
-with the position of the next unused index in the head run:
+with the position of the next unused index:
 
-* equal: the index is used, and the next index is made current;
+* equal, so the index is used and the next index is made current.
 * the index is behind (an earlier line or pixel in the same frame, or a frame
-  1 to 8 behind modulo 16): its whole index word is late. The word is
-  dropped, ``osd_late`` counts it, and the comparison repeats with the next
-  word. A run header whose index words are all dropped is dropped too.
-* the index is ahead: it waits, and the unit passes unchanged.
+  1 to 8 behind modulo 16), so its whole index word is late. The word is
+  dropped and counted in ``osd_late``, and the comparison goes on with the
+  next word. A run header whose index words are all dropped is dropped too.
+* the index is ahead, so it waits and the unit passes unchanged.
 
-Units outside the window do not consume indices. Because the lane latency is
-fixed, the parser never waits for a late word.
+Two index words are in play at a time, and at most one word is dropped as
+late in a cycle. Between lines, words behind the last eligible unit, or
+behind the (frame, line, first pixel) of any video header, are dropped as
+late. A run that goes past the end of a packet continues into the next
+packet of the same line if the positions match. Indices past the end of a
+line become late at the next video header. Units outside the window do not
+consume indices. Because the lane latency is fixed, the parser never waits
+for a late word.
+
+Note a known limit of the link as built. When the window starts at a packet's
+first pixel and two or more index words are left over from the previous
+line, the next line's first word can be dropped as late. This happens only
+when runs extend past the end of the line.
 
 Audio replacement
 ~~~~~~~~~~~~~~~~~
 
 Each link has a replacement queue of 16 words. A replacement is a header
-(link, packet number, length in words) and its payload words. When an audio
-sample packet header reaches the parser with replacement enabled:
+(link, packet number, length in words) and its payload words. A replacement
+is queued whole when its header is at the head of the queue and all its
+words are in the queue. When an audio sample packet header reaches the parser
+with replacement enabled:
 
-* replacements at the queue head whose packet number is behind (1 to 32767
-  behind, modulo 65536) are dropped and counted in ``repl_dropped``;
+* replacements at the head whose packet number is 1 to 32767 behind (modulo
+  65536) are dropped and counted in ``repl_dropped``.
 * if the head then names this packet, has this packet's length and is queued
   whole, its words replace the packet's payload columns (all four lanes, all
-  symbols) and it is popped;
+  symbols), and it is counted in ``repl_used``.
+* a head that names this packet with another length is dropped and counted in
+  ``repl_dropped``, and the search goes on with the next head. This packet
+  passes unchanged.
 * otherwise the packet passes unchanged.
 
-A replacement of another length for this packet is dropped and counted.
+Headers are taken off the queue ahead of time, payload words are popped as
+their columns pass, and dropped replacements are popped in the background, up
+to two words a cycle.
 
 Copy to the processor
 ~~~~~~~~~~~~~~~~~~~~~
@@ -368,32 +468,44 @@ Copy to the processor
 With copying enabled, each audio sample and metadata packet, after any
 replacement, is copied with its link and packet number into the link's copy
 buffer of 16 words (a COPY header word and the payload columns), which drains
-to ``sb_out``. A packet that does not fit whole in the free space when its
-header is parsed is not copied, and ``copy_lost`` counts it. The buffer
-absorbs two back-to-back audio packets of four columns on both links at once
-(10 words each) while ``sb_out`` drains.
+to ``sb_out``. Room for 1 + length words is reserved when the header is
+parsed. A packet that does not fit is not copied and is counted in
+``copy_lost``. The sideband sees only complete packets, so a COPY packet never
+waits for its own words. The parser never stalls. The buffer absorbs two
+back-to-back audio packets of four columns on both links at once (10 words
+each) while ``sb_out`` drains.
 
 Frame start and settings
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 A frame starts at a video or DSC header with its frame start bit set. The
-link then increments its frame number, reports a FRAME word, and loads its
-active overlay and replacement settings from the configuration registers.
-A configuration write that meets a frame start in the same cycle lands in the
-registers after the load, so it takes effect at the following frame start.
+link increments its frame number, reports a FRAME word on ``sb_out`` and
+loads its settings from the configuration registers. The first frame after
+reset is number 1. Two frame starts in one cycle give one FRAME word, and the
+number goes up by 2.
+
+Each setting is loaded as the frame start header reaches the stage that uses
+it, so that it applies from that packet's own payload:
+
+======================================= ======
+Setting                                 Stage
+======================================= ======
+window and overlay enable               3
+key index                               4
+colour table and replacement enable     5
+copy enable                             6
+======================================= ======
 
 Decisions
 ~~~~~~~~~
 
-For every payload column the parser returns one decision per lane: the
-replacement payload and symbol mask. Header columns, DSC and other untouched
-columns return mask zero. Parity and unframed characters, and every character
-while the link is unlocked, also return mask zero. A column that holds a
-character marked ``dec_bad`` starts a hold: from that column up to the next SR
-or SSB column every decision of the link has mask zero, and the packet layer
-restarts at that SR or SSB. The top's loop from
-``dec_*`` to ``spl_*`` is ``TOP_LOOP`` cycles for the last lane of a column
-and at most ``TOP_LOOP`` plus the skew for the others.
+For every payload column the parser returns one decision per lane, holding
+the replacement payload and the symbol mask. Header columns, DSC and other
+untouched columns return mask zero. Parity and unframed characters, every
+character while the link is unlocked and every character of a hold also
+return mask zero. The loop from ``dec_*`` to ``spl_*`` is ``TOP_LOOP`` cycles
+for the last lane of a column and at most ``TOP_LOOP`` plus the skew for the
+others.
 
 Sideband
 --------
@@ -408,7 +520,7 @@ sb_in packets
 ====== ============== ========================================================
 Type   Name           Header word fields (bits 63:60 hold the type)
 ====== ============== ========================================================
-1      CONFIG_WRITE   59:48 address, 47:0 data
+1      CONFIG_WRITE   59:48 address, 35:0 data (47:36 are ignored)
 2      CONFIG_READ    59:48 address
 3      REPLACE        59 link, 58:43 packet number, 42:39 length (1 to 8 words),
                       then length payload words
@@ -416,18 +528,35 @@ Type   Name           Header word fields (bits 63:60 hold the type)
                       28:26 index words (1 to 7), then the index words
 ====== ============== ========================================================
 
-A word with ``sb_in_first`` low that does not continue a packet, and a header
-of another type, is dropped and counted in ``sb_bad_words``.
+The following words are dropped and counted in ``sb_bad_words``, each dropped
+word once: a header of another type, a word with ``sb_in_first`` low that does
+not continue a packet, a REPLACE with length 0 or more than 8, and an OSD
+header with no index words. A packet cut short by a new header counts once.
+Stray words need no credit.
 
 Destination queues and credits
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 After the crossing, ``sideband_rx`` sorts words by destination into five
-queues: configuration (8 words), replacement main and zone-2 (16 words each),
-OSD main and zone-2 (8 words each). The processor keeps a credit count for
-each queue and sends a word only against a credit. ``sideband_tx`` returns
-freed places as CREDIT words with an increment for each queue. One
-destination never waits behind another.
+queues, so one destination never waits behind another:
+
+=========================== =====
+Queue                       Words
+=========================== =====
+configuration               8
+replacement, main           16
+replacement, zone-2         16
+OSD, main                   8
+OSD, zone-2                 8
+=========================== =====
+
+The processor keeps a credit count for each queue and sends a word only
+against a credit. ``sideband_tx`` returns freed places as CREDIT words. The
+increment for a queue is the words popped plus the words dropped by a
+rollback, sent a cycle later, and the accumulators restart at zero after each
+reset and after each CREDIT word. A packet sent without credit overflows its
+queue, so that packet and its later words are dropped. Credits spent on words
+that were never queued are lost until the next RESTART.
 
 sb_out packets
 ~~~~~~~~~~~~~~
@@ -435,8 +564,8 @@ sb_out packets
 ====== ========== ============================================================
 Type   Name       Fields
 ====== ========== ============================================================
-8      RESTART    absolute free places: 59:55 config, 54:50 replacement main,
-                  49:45 replacement zone-2, 44:40 OSD main, 39:35 OSD zone-2
+8      RESTART    absolute free places (59:55 config, 54:50 replacement main,
+                  49:45 replacement zone-2, 44:40 OSD main, 39:35 OSD zone-2)
 9      CREDIT     increments in the same fields
 10     READ_DATA  59:48 address, 47:0 data
 11     COPY       59 link, 58:55 packet type, 54:39 packet number,
@@ -444,38 +573,379 @@ Type   Name       Fields
 12     FRAME      59 link, 58:55 frame number
 ====== ========== ============================================================
 
-``sb_out`` sends, in this order of priority: RESTART, READ_DATA, CREDIT, FRAME,
-then COPY packets from the two links in turn. A COPY packet is never
-interleaved with another word.
+``sb_out`` sends RESTART first, then READ_DATA, CREDIT, FRAME (main before
+zone-2), and COPY packets from the two links in turn. A COPY packet is sent
+whole, and no other word is placed inside it.
 
 Resets
 ------
+
+Each reset has a synchronizer in its own domain and one in the other, four in
+all. Lanes, links, queues, registers and counters take the core reset only.
+The sideband crossing and the sideband packet logic take either reset.
 
 =================== =========================================================
 Reset               Effect
 =================== =========================================================
 ``rst_core_n``      clears every lane, link, queue, copy buffer, counter and
-                    register. ``tx_*_valid`` stays low until the first
-                    characters sent after the reset come out, ``L`` cycles
-                    after they entered.
-``rst_sb_n``        clears the sideband side of both FIFOs. The lanes, links,
-                    queues and registers keep running.
-either              is synchronized into the other domain and flushes both
-                    halves of both sideband FIFOs and their synchronizers,
-                    dropping any partial packet. ``sb_in_ready`` and
-                    ``sb_out_valid`` stay low until both domains are out of
-                    reset. The first word on ``sb_out`` after that is a
-                    RESTART, and ``sb_in_ready`` stays low until it has been
-                    taken. The processor replaces its credit counts with the
-                    RESTART values and starts a new packet.
+                    register. The destination queues are emptied, so the
+                    RESTART word reports 8, 16, 16, 8 and 8 places.
+``rst_sb_n``        leaves the lanes, links, queues and registers running.
+                    The RESTART word reports the real free places.
+either              flushes both halves of both sideband FIFOs and rolls each
+                    destination queue back to its last whole packet.
 =================== =========================================================
 
-A character on ``rx_*`` in the first cycle after ``rst_core_n`` rises is
-taken and repeated. ``sb_in`` takes no word while either reset is asserted or
-before the RESTART word has been taken.
+``sb_in_ready`` and ``sb_out_valid`` are driven from registers and fall at the
+first ``clk_sb`` edge after either reset asserts. After both resets are
+released, the first word on ``sb_out`` is a RESTART. ``sb_in_ready`` rises in
+the ``clk_sb`` cycle after the RESTART is taken, and a word offered in that
+cycle is taken. The processor replaces its credit counts with the RESTART
+values and sends a packet cut by the reset again from its header.
 
-Floorplan and clocking
-----------------------
+The words of a COPY packet cut by a reset are drained inside the block until
+the link next presents a first word. The cut packet is not sent again. FRAME
+words pending at a reset are dropped. A READ_DATA waiting in ``config_regs``
+survives a sideband reset.
 
-The floorplan, clocking and budget sections are derived in the section
-Physical design.
+``rst_core_n`` passes a two-flop synchronizer, so the core leaves reset at
+the second rising edge of ``clk_core`` after ``rst_core_n`` rises. Characters
+on ``rx_*`` in the cycle in which ``rst_core_n`` rises and in the next cycle
+are dropped. The first character taken is the one on ``rx_*`` in the second
+cycle after the rise, and it leaves ``L`` cycles later like any other.
+``tx_*_valid`` stays low until then.
+
+Latency budget
+--------------
+
+Cycles count from the cycle in which a character is on the top's
+``rx_laneN_*`` pins. The top's edge register adds one cycle on each side of
+the lane, so a character is on the lane's ``rx_`` pins in cycle 1. The worst
+codeword span at 12 Gbps is 159 cycles, and lane skew within a link is at
+most four characters at the top's pins, about 9 cycles with the PHY's
+delivery pattern.
+
+===================================================== =================
+Step                                                  Cycle
+===================================================== =================
+top ``rx_`` edge register                             1
+lane receive, decode, framer and buffer write         2, 3, 4
+last character of the worst codeword on the lane pins 160
+worst verdict readable in the table                   191
+read A lookup of the codeword's first character       192
+``dec_`` pins                                         193
+``spl_`` pins, last lane of a column (``TOP_LOOP``)   201
+``spl_`` pins, earliest lane (skew of 9 cycles)       210
+last ``spl_`` cycle used (``SPLICE_DEADLINE``)        214
+read B splice                                         215
+lane ``tx_`` pins                                     221
+top ``tx_`` edge register, ``L``                      222
+===================================================== =================
+
+Two margins follow from the table:
+
+* the verdict of the worst codeword is readable one cycle before read A looks
+  it up, so a span of up to 160 cycles is decoded in time.
+* the decision loop needs ``TOP_LOOP`` plus about 9 cycles of skew, 17 cycles
+  against a deadline of 21, which leaves 4 cycles.
+
+``L`` is one constant for all lanes and is 8 cycles below the requirements'
+bound of 230. The splice queue holds 32 decisions, which covers the earliest
+lane's wait at two characters a cycle. The buffer's 256 slots exceed ``D_B``
+plus the read pipeline.
+
+Physical design
+---------------
+
+Sizes
+~~~~~
+
+The first synthesis of each level, at the slow corner with the functional
+constraints, gave these counts. ``kankan_frl`` was built with the partitions
+as black boxes, so its count is the top's own logic.
+
+============== ================ ================== ==========================
+Level          Planned cells    First synthesis    Corrected plan
+============== ================ ================== ==========================
+``frl_lane``   20,000           27,948             28,000 and two SRAMs
+``kankan_frl`` 12,000           66,630             67,000, no SRAMs
+chip           172,000          290,214            291,000 and 16 SRAMs
+============== ================ ================== ==========================
+
+``SYMBOLS_PER_CYCLE`` stays at 4. A value of 2 was not tried, because it
+would not make the lane much smaller. The syndrome and the encoder are the
+only units that narrow, about 2,000 of 28,000 cells, while a character FIFO
+in front of the syndrome and a stated bound on the PHY's bursts would be
+added.
+
+The top is more than five times its estimate because storage that this plan
+fixes is held in flip-flops, and each link alone is about 20,000 cells. The
+storage comes to about 12,000 of the top's 17,731 registers:
+
+=================================================== ==========
+Storage                                             Flip-flops
+=================================================== ==========
+copy buffers (2 x 16 words of 65 bits)              2,080
+destination queues (48 words of 65 bits, 8 of 49)   3,512
+sideband FIFOs (2 x 8 words of 65 bits)             1,040
+deskew FIFOs (8 lanes x 8 characters of 23 bits)    1,472
+colour tables (2 x 16 entries of 36 bits)           1,152
+counters (69 of 16 bits)                            1,104
+edge registers (8 lanes x 2 x 38 bits)              608
+bus registers (8 lanes, ``dec_`` and ``spl_``)      752
+=================================================== ==========
+
+Each stored bit also needs its write enable and a share of a read
+multiplexer. The sizes are corrected rather than met by cutting function,
+and no logic is added to reach a size. The top stays above the cell limit of
+its sign-off configuration, and that miss is listed as pending.
+
+Floorplan of the partition
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The floorplan follows the data flow. Characters enter every lane on the west,
+are decoded and buffered in the middle of the lane, and leave on the east.
+The decoded stream climbs to the top's band along the north edge and returns
+as splice decisions. The layout scripts in ``flow/`` derive every size below
+from the synthesized netlist, so you change a margin or a target in the
+level's ``setup.tcl`` and rebuild, never a coordinate.
+
+The core is sized for 54% utilization after scan insertion. The floorplan
+adds up the netlist's cell area, the growth of every flop into its scan twin
+(``DFFHQNx1`` at 0.292 um2 becomes ``SDFHx1`` at 0.365 um2), 3% of the cell
+area for the port and repair buffers of placement, the two SRAMs and the tap
+cells. It then solves for a core whose die, with a 2.16 um margin on every
+side, has a width 2.25 times its height. Heights come in pairs of 0.27 um rows
+and widths in 0.054 um sites. For the current netlist of 26,823 cells with
+4,040 flops this gives:
+
+=============================== =================
+Quantity                        Value
+=============================== =================
+Cell area                       3,847 um2
+Scan flop growth                295 um2
+Two ``fakeregfile_128x64``      562 um2
+Core                            145.31 x 62.10 um
+Die                             149.63 x 66.42 um
+Outline ratio                   2.25
+Utilization after placement     54.3%
+=============================== =================
+
+The two ``fakeregfile_128x64`` macros (8.36 x 33.6 um, all signal pins on the
+west edge on M4) stand on the south edge of the core, 14 um apart and centred
+on the die. The west macro is mirrored (MY) so that both pin edges face the
+gap, which holds the bank selects and the read registers of both reads. Decode
+logic is placed west of them and transmit logic east, pulled there by the
+pins.
+
+The east macro is placed 16 nm off the M5 track grid, so that its pin edge has
+a track 4 nm outside it and the next 44 nm inside, as the mirrored west macro
+has. On the grid, the router reached its pins from the track over the macro's
+M4 supply pins and left about 300 shorts and spacing faults beside it.
+
+Each macro has a placement blockage of 2 um around it, and the rows are cut
+there as well. Tap cells are placed every 25 um in each row, which keeps every
+cell within the kit's 30 um of a tap, and the cut rows beside a macro get
+their own end caps.
+
+========================================================= =============== =====
+Pins                                                      Edge            Layer
+========================================================= =============== =====
+``rx_valid``, ``rx_data``                                 west            M4
+``tx_valid``, ``tx_data``                                 east            M4
+``dec_*``, ``spl_*``, ``sts_*``, ``cfg_*``, ``clk_core``, north, middle   M5
+``rst_core_n``, ``scan_*``
+========================================================= =============== =====
+
+The north pins stand in a window about the middle of the edge, 0.24 um of it
+for each pin. Signals route on M2 to M6, and M7 stays free for the top's wires
+over the partition.
+
+Floorplan of the top
+~~~~~~~~~~~~~~~~~~~~
+
+The eight partitions stand in four rows of two, all R0. Lane 2r is in the
+west column and lane 2r+1 in the east column of row r, and row 0 is the
+northmost, so the main link fills rows 0 and 1 and zone-2 rows 2 and 3. The
+columns are 8.1 um apart and every row has an 8.1 um channel below it. A
+strip of 8.64 um along the west and east die edges holds the edge registers,
+and the band along the north edge holds the rest of the top's cells at 65%
+utilization:
+
+.. code-block:: text
+
+   core width  = 2 x strip + 2 x partition width + column gap
+   core height = 4 x (partition height + row gap) + band
+   band        = top cell area with scan / (0.65 x core width)
+
+With the top's current netlist of 61,950 cells (11,430 um2 with scan) and the
+partition above, the band is 53.8 um high, the die 331.13 x 360.72 um, and the
+outline ratio 0.92. That is near the low end of 0.9 to 1.1, so if the top
+grows you can raise the partition's outline ratio to 2.3 before the check
+fails.
+
+Each partition has a 1 um keep-out. The channel between the two columns has no
+rows at all, and the row channels carry soft blockages, which global placement
+keeps clear while repair buffers and legalization may use them. The top is
+placed at a target density of 0.75, above the band's 65%. These measures keep
+the band's logic in the band and the buses of rows 1 to 3 on M7 over the
+partitions. With rows between the columns, the repair buffers of those buses
+(about 900) were placed in that channel, and global routing overflowed there
+(957 nets against 724 tracks across the channel edge).
+
+``rx_laneN_*`` pins are on the west edge and ``tx_laneN_*`` pins on the east
+edge, within the height of lane N's row. In row r, lane 2r takes the upper
+half of the west edge and the lower half of the east edge, and lane 2r+1 the
+other halves, so the lane whose bus crosses the die does so through the
+channel below its row. The edge registers of each lane (``u_rx_edgeN``,
+``u_tx_edgeN``) are held by a region to the strip beside their own pins.
+``sb_*``, ``clk_sb``, ``clk_core`` and the resets are on the north edge, and
+``scan_*`` and ``test_mode`` on the south edge. The top routes signals on M2
+to M7.
+
+Clocking
+~~~~~~~~
+
+``clk_core`` enters at the north band and drives the band, the edge registers
+and the eight partition clock pins. The top's tree allows for each partition's
+own insertion delay, so partition and band registers on the lane-to-top buses
+are clocked together. Both trees are built from BUFx4 to BUFx12f cells and
+bounded to 30 ps of skew, because the port registers must lie within 30 ps of
+the mean arrival. In the partition, the SRAM clock pins are taken off the
+clock net while the tree is built and then hung on the nearest leaf of the
+ungated register tree, so that the macros are clocked with the registers that
+feed them.
+
+``clk_sb`` clocks only the sideband side of the two FIFOs. Crossings use
+Gray-coded FIFO pointers and two-flop synchronizers.
+
+Power grid and IR budget
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The static IR limit of 2.5% per rail is shared between the levels, because
+their drops add. The partition takes 0.5% and the top 2.0%, and every SRAM
+is counted at 3 mW.
+
+In the partition, rails on M1 and M2 follow the rows. Straps of 0.12 um on M5
+and 0.288 um on M6 run every 4.32 um in each direction. The M6 straps are the
+partition's supply pins. The SRAMs' M4 supply pins are joined to the M5
+straps that cross them.
+
+The top's band, strips and channels get the partition's rails and M5/M6
+straps. Over the whole die, M7 straps of 0.544 um run north to south with a
+pitch of 10.8 um and meet the partitions' M6 supply pins through V6 vias at a
+cut pitch of 0.34 x 0.08 um, because the default pitch breaks the V6 spacing
+rule. M8 straps of 1.6 um run east to west every 12.5 um, alternating VDD and
+VSS. M9 straps of 1.6 um run north to south under the bump columns, VDD at
+x = 25 + 50k um and VSS at x = 50 + 50k um, and these are the top's supply
+pins. Supply enters from flip-chip bumps, and the IR analysis feeds each rail
+at points on these straps under 16 um pads on a 50 um pitch, VSS offset 25 um
+from VDD. M8 to M9 vias use a cut pitch of 0.114 um.
+
+Port budgets
+~~~~~~~~~~~~
+
+Every port budget is counted from the mean clock arrival at the registers of
+its level, so a budget does not change when the clock tree is built. Setup
+uncertainty is 28 ps and hold uncertainty 8 ps. Cells and nets are derated by
+5% early and late, and the SRAM, whose Liberty is a typical view only, by 10%.
+
+The top's own budgets are the requirements', and the integration notes list
+them (Kankan-FRL integration notes, Port budgets).
+
+A partition port always meets a register of the top, so the period is shared
+between the two levels. Of the 943 ps period, 915 ps remain after the setup
+uncertainty, and the derates come out of each side's share.
+
+* Receive and transmit lanes run between the top's edge registers and the
+  partition's port registers. The worst lane crosses the neighbouring
+  partition in its row channel, about 150 um of buffered wire, which takes
+  about 75 ps at the slow corner. With the edge register's clock-to-output
+  time and the top's port buffers, the top needs about 200 ps. The top gets
+  450 ps and the partition keeps 465 ps.
+* The decoded stream, the splice decisions, the status pulses, the lane index
+  and the synchronized reset run between the partition's north pins and the
+  top's band. The bottom row reaches the band over the three partitions above
+  it, about 400 ps on M7 with repeaters and about 460 ps with the band
+  register's timing. The top gets 550 ps, so the partition keeps 365 ps,
+  which is enough because it registers these signals next to its north pins.
+
+============================================= ========= =========
+Partition ports                               Input     Output
+============================================= ========= =========
+``rx_valid``, ``rx_data``                     0 to 450
+``tx_valid``, ``tx_data``                               0 to 450
+``dec_*``, ``sts_*``                                    0 to 550
+``spl_*``, ``cfg_lane_index``, ``rst_core_n`` 0 to 550
+``scan_in``, ``scan_out`` (func)              0 to 550  0 to 550
+every port but the clock (shift)              0 to 4000 0 to 4000
+============================================= ========= =========
+
+The minimum delays are 0 ps, which leaves the whole hold margin to the
+partition. This holds only because the top's clock tree allows for the
+partition's own insertion delay. Every partition input is driven by a
+``BUFx4_ASAP7_75t_R`` and every output carries 4 fF.
+
+Scan
+~~~~
+
+Scan is full. ASAP7's scan flop has no asynchronous reset, so every register
+but the reset synchronizers resets synchronously. Every plain flop is replaced
+by its scan twin right after the floorplan. ``SDFH`` has only the inverted
+output, like the ``DFFHQN`` that synthesis uses, so the data path keeps its
+polarity and each chain inverts at every flop.
+
+A partition has four chains. After a first placement its flops are split into
+four strips of equal count from west to east, and each strip is walked north
+to south in bands of 2.16 um, east and west in turn, from ``scan_in[k]`` to
+``scan_out[k]``. ``scan_en`` reaches the flops and the clock gates through a
+tree of BUFx4 leaves, at most 32 loads each, and BUFx8 trunks of at most ten.
+
+The top has eight chains. Chain k takes the edge and bus registers of lane k
+and one of eight strips of the band's flops, the ``clk_sb`` flops first and
+the ``clk_core`` flops after them, and then runs through the four chains of
+lane k's partition in turn before it ends at ``scan_out[k]``. A lockup latch
+(``DLLx1``, clocked by the launching clock) stands wherever a chain passes
+from one clock tree to another. A synchronizer's first stage is always
+followed directly by its second stage. ``scan_en`` drives every clock gate's
+test enable, and ``test_mode`` bypasses the reset synchronizers.
+
+Floorplan check
+~~~~~~~~~~~~~~~
+
+``scripts/check_floorplan.py`` reads the placed DEF of each level and the
+level's ``setup.tcl``, and fails, naming the rule, unless every rule below
+holds. Run it without arguments to check its own bad case first and then
+every placed level, or with ``--self-test`` for the bad case alone.
+
+=============================== ===============================================
+Rule                            Holds at
+=============================== ===============================================
+Utilization                     54% +- 3 points (partition), cells, taps and
+                                macros over the core
+Outline ratio, width / height   2.0 to 2.3 (partition), 0.9 to 1.1 (top)
+Channels                        at most 12 um between partitions (top)
+Keep-outs                       a placement blockage, or no row, within 0.5 um
+                                of every macro and partition
+Pin sides                       as in the pin tables above
+Macro orientation               west SRAM MY (FN), east SRAM R0 (N), on the
+                                south edge with the gap across the middle,
+                                every partition R0
+Scan chains                     4 (partition) or 8 (top) complete chains from
+                                ``scan_in[k]`` to ``scan_out[k]``, holding every
+                                scan flop of the level
+Routing layers                  settings and wires up to M6 (partition) or M7
+                                (top)
+Withdrawn memory                no 256x64 instance
+=============================== ===============================================
+
+Verification
+------------
+
+The top-level testbench drives the cases in ``tests/cases/``, which the
+reference model generates, and prints ``FIGURE latency_cycles`` (worst lane),
+``FIGURE latency_spread_cycles`` (worst minus best lane) and, in the
+sustained workload, ``FIGURE codeword_cycles`` (mean cycles per codeword at
+the east pins). The cases deliver 0.64 characters a cycle on each lane, and
+0.66 in ``reset_core``, so that every codeword meets the PHY's 159-cycle
+guarantee. The sustained workload drives two characters every cycle.
