@@ -1,0 +1,16 @@
+# Tool commands
+
+# Synthesis: the script reads LEVEL, TOP, BUILD_DIR, RTL_LIST, SDC_FUNC, MEMORY_LIST, BLACKBOXES and THREADS
+SYNTH = gatesyn tools/synth.tcl
+
+# Router, which takes OpenROAD's Tcl; a stage script runs and the router exits
+ROUTER = laypnr -exit
+
+# Equivalence of a netlist with the RTL: LEVEL NETLIST WORK_DIR
+EQUIV = bash tools/equiv.sh
+
+# Versions for the run records
+TOOL_VERSIONS = gatesyn --version && laypnr -version && eqcheck --version && poppy --version
+
+# Placed database check in both modes: LEVEL BUILD_DIR PLATFORM_DIR
+CHECK_PLACED = bash tools/check_placed.sh
