@@ -100,7 +100,7 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": null,
+    "config": "Makefile",
     "sdc": [
       "constraints/kankan_frl.func.sdc"
     ]

@@ -88,7 +88,7 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": null,
+    "config": "Makefile",
     "sdc": [
       "constraints/frl_lane.func.sdc"
     ]

@@ -1,0 +1,217 @@
+# Kankan-FRL build
+
+include tools/tools.mk
+
+SHELL := bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+
+export FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+THREADS ?= $(shell n=$$(nproc); echo $$(( n < 8 ? n : 8 )))
+BUILD := build
+LEVELS := frl_lane kankan_frl
+STAGES := floorplan pdn place cts route finish eco
+
+# Design file, black boxes and resets of each level
+frl_lane_DESIGN := designs/frl_lane.json
+frl_lane_BLACKBOXES :=
+frl_lane_RESETS := rst_core_n
+kankan_frl_DESIGN := design.json
+kankan_frl_BLACKBOXES := frl_lane
+kankan_frl_RESETS := rst_core_n rst_sb_n
+
+# List a design file's sources, include folders first
+design_sources = $(shell python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print(" ".join(["+incdir+" + i for i in d.get("inc") or []] + d["files"]))' $(1) 2>/dev/null)
+
+# Rewrite a stamp only when the content of its inputs changes, so that a stage is redone on content alone
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); echo "$(2)"; } | sha256sum | cut -d' ' -f1 > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "stamp: $@ changed"; fi
+endef
+
+.PHONY: all ci synth place equiv early signoff handoff power-sources memory-list memory-check memory-check-selftest vt-check check-place-frl_lane versions clean FORCE
+all: synth
+
+# Memory list of the release, without the withdrawn 256x64 shape
+memory-list: $(BUILD)/memory_list.txt
+$(BUILD)/memory_list.stamp: FORCE
+	$(call stamp,scripts/memory_list.py $(wildcard $(PLATFORM_DIR)/lef/*.lef),$(PLATFORM_DIR))
+$(BUILD)/memory_list.txt: $(BUILD)/memory_list.stamp
+	python3 scripts/memory_list.py build $@
+
+# Check every netlist and layout built so far for the withdrawn shape
+memory-check:
+	python3 scripts/memory_list.py check $(or $(wildcard $(BUILD)/*/synth.v $(BUILD)/*/place.def $(BUILD)/*/route.def $(BUILD)/*/finish.def),$(BUILD)/frl_lane/synth.v)
+
+# Prove that the check fails on a netlist with the withdrawn shape
+memory-check-selftest:
+	@if python3 scripts/memory_list.py check tests/cases/memory_256x64/netlist.v; then \
+		echo "memory-check-selftest: FAIL, the 256x64 instance went unseen"; exit 1; \
+	else \
+		echo "memory-check-selftest: PASS, the check caught the 256x64 instance"; \
+	fi
+
+# Hold every netlist built so far to the SLVT share of the specification
+vt-check:
+	python3 scripts/vt_share.py $(wildcard $(BUILD)/*/synth.v $(BUILD)/*/place.v $(BUILD)/*/finish.v)
+
+# Stages of one level: synthesis, then the router's stages, each on the one before
+define level_rules
+.PHONY: synth-$(1) place-$(1) equiv-$(1) early-$(1) signoff-$(1) $(addsuffix -$(1),$(STAGES))
+
+synth-$(1): $(BUILD)/$(1)/synth.v
+
+$(BUILD)/$(1)/synth.stamp: FORCE $(BUILD)/memory_list.txt
+	$$(call stamp,$($(1)_DESIGN) $(filter-out +incdir+%,$(call design_sources,$($(1)_DESIGN))) \
+		constraints/$(1).func.sdc tools/synth.tcl tools/tools.mk $(BUILD)/memory_list.txt,$($(1)_BLACKBOXES))
+
+$(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/synth.stamp $(BUILD)/memory_list.txt
+	@echo "synth: $(1) from $($(1)_DESIGN)"
+	@printf '%s\n' $(call design_sources,$($(1)_DESIGN)) > $(BUILD)/$(1)/rtl.f
+	LEVEL=$(1) TOP=$(1) BUILD_DIR=$(BUILD)/$(1) RTL_LIST=$(BUILD)/$(1)/rtl.f \
+	SDC_FUNC=constraints/$(1).func.sdc MEMORY_LIST=$(BUILD)/memory_list.txt \
+	BLACKBOXES="$($(1)_BLACKBOXES)" RESETS="$($(1)_RESETS)" THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
+		$(SYNTH) 2>&1 | tee $(BUILD)/$(1)/synth.log
+	cp constraints/$(1).func.sdc $(BUILD)/$(1)/synth.sdc
+	python3 scripts/memory_list.py check $$@
+
+floorplan-$(1): $(BUILD)/$(1)/floorplan.odb
+pdn-$(1): $(BUILD)/$(1)/pdn.odb
+place-$(1): $(BUILD)/$(1)/place.odb
+cts-$(1): $(BUILD)/$(1)/cts.odb
+route-$(1): $(BUILD)/$(1)/route.odb
+finish-$(1): $(BUILD)/$(1)/finish.odb
+eco-$(1): $(BUILD)/$(1)/eco.odb
+
+$(BUILD)/$(1)/floorplan.stamp: FORCE $(BUILD)/$(1)/synth.v $(VIEWS_$(1))
+	$$(call stamp,$(BUILD)/$(1)/synth.v constraints/$(1).func.sdc constraints/$(1).shift.sdc \
+		$(filter-out flow/common/eco.tcl,$(wildcard flow/common/*.tcl)) $(wildcard flow/$(1)/setup.tcl) flow/$(1)/floorplan.tcl $$(ROUTER_INPUTS_$(1)),floorplan)
+
+$(BUILD)/$(1)/floorplan.odb: $(BUILD)/$(1)/floorplan.stamp $(BUILD)/$(1)/synth.v
+	$$(call route_stage,$(1),floorplan)
+endef
+
+# Run one stage script of the router
+define route_stage
+	@echo "$(2): $(1) with $(THREADS) threads"
+	LEVEL=$(1) STAGE=$(2) BUILD_DIR=$(BUILD)/$(1) NETLIST=$(BUILD)/$(1)/synth.v \
+	SDC_FUNC=constraints/$(1).func.sdc SDC_SHIFT=constraints/$(1).shift.sdc \
+	THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) VT_LIST="RVT LVT" $(ROUTER_ENV_$(1)) \
+		$(ROUTER) flow/$(1)/$(2).tcl 2>&1 | tee $(BUILD)/$(1)/$(2).log
+	@test -s $(BUILD)/$(1)/$(2).odb || { echo "$(2): $(1) wrote no $(2).odb"; exit 1; }
+endef
+
+# Stage after stage on the database of the one before
+define stage_rules
+$(BUILD)/$(1)/$(3).stamp: FORCE $(BUILD)/$(1)/$(2).odb
+	$$(call stamp,$(BUILD)/$(1)/$(2).odb $(filter-out flow/common/eco.tcl,$(wildcard flow/common/*.tcl)) $(wildcard flow/$(1)/setup.tcl) flow/$(1)/$(3).tcl $(if $(filter eco,$(3)),flow/common/eco.tcl) \
+		constraints/$(1).func.sdc constraints/$(1).shift.sdc $$(ROUTER_INPUTS_$(1)),$(3))
+
+$(BUILD)/$(1)/$(3).odb: $(BUILD)/$(1)/$(3).stamp $(BUILD)/$(1)/$(2).odb
+	$$(call route_stage,$(1),$(3))
+endef
+
+# The top is laid out around the partition's abstract and timing views, which its placement writes first
+VIEWS_kankan_frl := $(BUILD)/frl_lane/place.odb
+ROUTER_INPUTS_kankan_frl = $(wildcard $(BUILD)/frl_lane/frl_lane.lef $(BUILD)/frl_lane/frl_lane_*.lib)
+ROUTER_ENV_kankan_frl := BLOCK_DIR=$(BUILD)/frl_lane
+
+$(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+$(foreach level,$(LEVELS),$(eval $(call stage_rules,$(level),floorplan,pdn)))
+$(foreach level,$(LEVELS),$(eval $(call stage_rules,$(level),pdn,place)))
+$(foreach level,$(LEVELS),$(eval $(call stage_rules,$(level),place,cts)))
+$(foreach level,$(LEVELS),$(eval $(call stage_rules,$(level),cts,route)))
+$(foreach level,$(LEVELS),$(eval $(call stage_rules,$(level),route,finish)))
+$(foreach level,$(LEVELS),$(eval $(call stage_rules,$(level),finish,eco)))
+
+synth: $(addprefix synth-,$(LEVELS))
+place: place-frl_lane
+
+# Check the placed partition: legal macros and a connected supply
+check-place-frl_lane: $(BUILD)/frl_lane/place.odb
+	LEVEL=frl_lane BUILD_DIR=$(BUILD)/frl_lane PLATFORM_DIR=$(PLATFORM_DIR) $(CHECK_PLACED)
+
+# Write the placed netlist, the last of the landing flow
+$(BUILD)/frl_lane/place.v: $(BUILD)/frl_lane/place.odb
+	ODB=$< NETLIST_OUT=$@ $(ROUTER) tools/write_netlist.tcl
+
+# Prove the placed netlist equal to the RTL
+equiv-frl_lane: $(BUILD)/frl_lane/place.v $(BUILD)/memory_list.txt
+	LEVEL=frl_lane TOP=frl_lane RTL_LIST=$(BUILD)/frl_lane/rtl.f MEMORY_LIST=$(BUILD)/memory_list.txt \
+	THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) $(EQUIV) frl_lane $< $(BUILD)/frl_lane/equiv
+
+# Early sign-off: the partition on its placed layout, the top on its netlist
+early-frl_lane: $(BUILD)/frl_lane/place.odb
+	signoff run signoff/frl_lane.toml --early $(BUILD)/frl_lane/place.def
+early-kankan_frl: $(BUILD)/kankan_frl/synth.v
+	signoff run signoff/kankan_frl.toml --early $(BUILD)/kankan_frl/synth.v
+early: early-frl_lane early-kankan_frl
+
+# Feed points of the bumps on the top's M9 straps, for the drop analysis
+power-sources: $(BUILD)/kankan_frl/pdn.odb
+	python3 scripts/power_sources.py $(BUILD)/kankan_frl/pdn.def signoff/kankan_frl.power.toml
+
+# Whole sign-off, partition first
+signoff-frl_lane: $(BUILD)/frl_lane/finish.odb
+	signoff run signoff/frl_lane.toml
+signoff-kankan_frl: $(BUILD)/kankan_frl/finish.odb power-sources
+	signoff run signoff/kankan_frl.toml
+signoff: signoff-frl_lane
+	$(MAKE) signoff-kankan_frl
+
+# Landing checks, each run even after another fails; the bench runs beside the flow
+CI_CHECKS := ci-place ci-equiv ci-early ci-floorplan ci-netlists
+.PHONY: ci-bench $(CI_CHECKS)
+ci:
+	@mkdir -p $(BUILD)
+	@echo "ci: ci-bench in the background, log in $(BUILD)/ci-bench.log"
+	@$(MAKE) --no-print-directory ci-bench > $(BUILD)/ci-bench.log 2>&1 & bench=$$!; \
+	passed=0; failed=0; \
+	for check in $(CI_CHECKS); do \
+		echo "ci: $$check"; \
+		if $(MAKE) --no-print-directory $$check; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "ci: $$check FAILED"; fi; \
+	done; \
+	echo "ci: waiting for ci-bench"; \
+	if wait $$bench; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "ci: ci-bench FAILED"; fi; \
+	cat $(BUILD)/ci-bench.log; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+ci-bench:
+	status=0; \
+	signoff run signoff/frl_lane.toml --only lock,design,bench || status=1; \
+	signoff run signoff/kankan_frl.toml --only lock,design,bench || status=1; \
+	exit $$status
+ci-place: check-place-frl_lane
+ci-equiv: equiv-frl_lane
+ci-early: early-frl_lane early-kankan_frl
+ci-floorplan: $(BUILD)/frl_lane/place.odb
+	python3 scripts/check_floorplan.py
+ci-netlists: synth
+	$(MAKE) --no-print-directory memory-check memory-check-selftest vt-check
+
+# Hand-off views of both levels, after their sign-off runs
+HANDOFF := $(BUILD)/handoff
+handoff: signoff
+	@mkdir -p $(HANDOFF)
+	@echo "handoff: collecting views in $(HANDOFF)"
+	cp $(BUILD)/frl_lane/frl_lane.gds $(BUILD)/kankan_frl/kankan_frl.gds $(HANDOFF)/
+	cp $(BUILD)/frl_lane/frl_lane.lef $(BUILD)/frl_lane/frl_lane_SS.lib $(BUILD)/frl_lane/frl_lane_TT.lib $(BUILD)/frl_lane/frl_lane_FF.lib $(HANDOFF)/
+	cp $(BUILD)/frl_lane/finish.v $(HANDOFF)/frl_lane.v
+	cp $(BUILD)/kankan_frl/finish.v $(HANDOFF)/kankan_frl.v
+	cp constraints/*.sdc $(HANDOFF)/
+	for level in $(LEVELS); do \
+		spefs=$$(ls $(BUILD)/signoff/$$level/parasitics/*.spef) || { echo "handoff: no parasitics of $$level"; exit 1; }; \
+		for spef in $$spefs; do cp $$spef $(HANDOFF)/$${level}_$$(basename $$spef); done; \
+	done
+	@echo "handoff: done"
+
+versions:
+	@$(TOOL_VERSIONS)
+
+clean:
+	rm -rf $(BUILD)/frl_lane $(BUILD)/kankan_frl $(BUILD)/memory_list.*
+
+FORCE:

@@ -1,0 +1,73 @@
+# Kankan-FRL top
+
+include = ["signoff/kankan_frl.limits.toml", "signoff/kankan_frl.power.toml"]
+design = "design.json"
+patience = 3
+
+[files]
+synth = "build/kankan_frl/synth.v"
+def = "build/kankan_frl/finish.def"
+gds = "build/kankan_frl/kankan_frl.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/kankan_frl.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/kankan_frl.shift.sdc"]
+
+# the hardened lane partition, with the views of its own layout
+[[macro]]
+name = "frl_lane"
+lef = "build/frl_lane/frl_lane.lef"
+gds = "build/frl_lane/frl_lane.gds"
+lib = { slow = "build/frl_lane/frl_lane_SS.lib", typical = "build/frl_lane/frl_lane_TT.lib", fast = "build/frl_lane/frl_lane_FF.lib" }
+
+# the partition's register files, at both levels
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/macro/fakeregfile_128x64.sv"]
+
+# scan flops and chains are put in by the layout scripts
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
+
+# Crossings of the sideband FIFOs and the resets
+[[crossing]]
+scheme = "synchroniser"
+from = ["*write_gray*", "*read_gray*"]
+reason = "Gray-coded FIFO pointers, two flops in the other domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["*storage*"]
+reason = "FIFO words, read only after the synchronized write pointer shows them"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_sb_n"]
+modes = ["func"]
+reason = "outside resets, asserted at once and released through a synchronizer in each domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_sb_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizers, so the tester drives the resets in step with the shift clock"
+
+# Port budgets beyond the specification's, for the scan ports and the shift mode
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func"]
+input_ns = [0.0, 0.38]
+output_ns = [0.0, 0.38]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
