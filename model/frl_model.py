@@ -11,6 +11,9 @@ D_B = 208
 SPLICE_DEADLINE = 21
 TOP_LOOP = 8
 
+# Drop characters in the cycle the core reset rises and the next one
+RESET_SYNC_CYCLES = 2
+
 # Parse a column this long after its last character enters, give or take the spread
 PARSE_DELAY = DEC_LATENCY + 4
 PARSE_SPREAD = 4
@@ -1308,6 +1311,7 @@ class ChipModel:
         self.fronts = [LaneFront(lane, self.events, self.allow_span) for lane in range(8)]
         self.epochs = [[[] for _ in range(8)]]
         in_reset = False
+        since_release = 0
         for cycle in range(self.cycles):
             if not self.ctl[cycle] & 1:
                 if not in_reset:
@@ -1316,8 +1320,14 @@ class ChipModel:
                     if any(self.epochs[-1]):
                         self.epochs.append([[] for _ in range(8)])
                 in_reset = True
+                since_release = 0
                 continue
             in_reset = False
+
+            # Drop characters while the reset synchronizer is still releasing
+            since_release += 1
+            if since_release <= RESET_SYNC_CYCLES:
+                continue
             for lane in range(8):
                 valid, data = self.rx[cycle][lane]
                 for slot in range(2):

@@ -354,11 +354,13 @@ Core reset alone in mid-traffic. Both links run with overlay, and main with
 replacement. rst_core_n is low for 16 cycles while characters keep arriving:
 characters in those cycles are dropped, characters in flight never leave, and
 tx stays empty until the first characters after the reset leave L cycles
-later. Characters arrive in the first cycle after the reset (passed unframed
-until the next SR) and a configuration write is offered in that cycle. The
-sideband restarts, the links relock at the next SR, the processor configures
-again and the overlay works from the next frame start. Counters read after
-the reset count only what followed it.
+later. Characters arrive in the cycle in which rst_core_n rises, which the
+reset synchronizer drops, and in the second cycle after the rise, the first
+that the core takes (passed unframed until the next SR). A configuration write
+is offered in the cycle in which rst_core_n rises. The sideband restarts, the
+links relock at the next SR, the processor configures again and the overlay
+works from the next frame start. Counters read after the reset count only
+what followed it.
 """)
     rng = run.rng
     reset_at = 1500
@@ -387,6 +389,7 @@ the reset count only what followed it.
     for delivery in deliveries:
         delivery.quiet.append((reset_at - m.L - 4, reset_at - m.L + 3))
         delivery.busy.append(release)
+        delivery.busy.append(release + m.RESET_SYNC_CYCLES)
     run.core_reset(reset_at, 16)
     run.place()
 
@@ -414,9 +417,12 @@ the reset count only what followed it.
     run.read(before, m.lane_counter(0, "violation"))
     read_all(run, run.stream_end + m.PARSE_DELAY + 60, lane_names=("violation", "corrected"),
              link_names=("unlock", "frames", "repl_used"))
-    characters = sum(1 for lane in range(8) if run.rx[release][lane][0])
+    dropped = sum(1 for lane in range(8) if run.rx[release][lane][0])
+    taken = sum(1 for lane in range(8) if run.rx[release + m.RESET_SYNC_CYCLES][lane][0])
     run.figures.append("core reset: rst_core_n low in cycles %d to %d, %d lanes deliver a "
-                       "character in cycle %d" % (reset_at, release - 1, characters, release))
+                       "dropped character in cycle %d and %d lanes the first taken one in cycle %d"
+                       % (reset_at, release - 1, dropped, release, taken,
+                          release + m.RESET_SYNC_CYCLES))
     return run
 
 

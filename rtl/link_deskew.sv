@@ -36,7 +36,6 @@ module link_deskew (
   logic [2:0]       write_pointer [4];
   logic [2:0]       read_pointer [4];
   logic             locked;
-  logic             armed;
 
   logic [WIDTH-1:0] incoming [4][2];
   logic [1:0]       incoming_count [4];
@@ -243,25 +242,21 @@ module link_deskew (
     end
   end
 
-  // Track lock
+  // Track lock and count every loss and every failed alignment
   always_ff @(posedge clk_core) begin
     if (!rst_core_n) begin
       locked <= 1'b0;
-      armed <= 1'b1;
       lock_lost <= 1'b0;
     end else begin
       lock_lost <= 1'b0;
       if (locked) begin
         if (any_full || drop_lock) begin
           locked <= 1'b0;
-          armed <= 1'b0;
           lock_lost <= 1'b1;
         end
       end else if (lock_now) begin
         locked <= 1'b1;
-        armed <= 1'b1;
-      end else if ((align_fail || forced_fail) && armed) begin
-        armed <= 1'b0;
+      end else if (align_fail || forced_fail) begin
         lock_lost <= 1'b1;
       end
     end

@@ -11,7 +11,9 @@ module link_replace (
   input  logic         replace_enable,
 
   input  logic [64:0]  repl_word0,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [64:0]  repl_word1,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic [4:0]   repl_count,
   output logic [1:0]   repl_pop,
 
@@ -22,114 +24,150 @@ module link_replace (
 );
 
   localparam logic [3:0] TYPE_AUDIO = 4'd3;
+  localparam int         WORDS      = 4;
 
-  // replacement header taken off the queue, its words still queued
-  logic        held_valid;
-  logic [15:0] held_number;
-  logic [3:0]  held_length;
+  // Two replacements loaded from the queue, slot 0 the older. Slot 1 lets a
+  // header drop a replacement whose packet was lost and use the next one at
+  // once, because its words are already at hand.
+  logic              slot_valid [2];
+  logic [15:0]       slot_number [2];
+  logic [3:0]        slot_length [2];
+  logic [3:0]        slot_loaded [2];
+  logic [63:0]       slot_words [2][WORDS];
 
-  // audio header of slot 1, decided in the next cycle
-  logic        waiting;
-  logic [15:0] waiting_number;
-  logic [11:0] waiting_length;
+  // replacement in use, always slot 0
+  logic              in_use;
+  logic [2:0]        use_index;
+  logic [2:0]        use_left;
 
-  logic [3:0]  use_left;
-  logic [4:0]  drop_left;
-  logic        seen;
-  logic [15:0] last_number;
+  // audio header of stream slot 1, decided in the next cycle
+  logic              waiting;
+  logic [15:0]       waiting_number;
+  logic [11:0]       waiting_length;
 
-  logic        held_valid_next;
-  logic [15:0] held_number_next;
-  logic [3:0]  held_length_next;
-  logic        waiting_next;
-  logic [15:0] waiting_number_next;
-  logic [11:0] waiting_length_next;
-  logic [3:0]  use_left_next;
-  logic [4:0]  drop_left_next;
-  logic        seen_next;
-  logic [15:0] last_number_next;
-  logic        used_next;
-  logic        dropped_next;
+  logic              seen;
+  logic [15:0]       last_number;
 
-  // Take the first mark, packet number and length of the two oldest words
-  logic [20:0] header0;
-  logic [20:0] header1;
+  logic              slot_full [2];
+  logic              load_valid;
+  logic              load_slot;
+  logic              load_header;
+  logic [3:0]        load_remaining;
 
-  assign header0 = {repl_word0[64], repl_word0[58:39]};
-  assign header1 = {repl_word1[64], repl_word1[58:39]};
+  // Find the slot being loaded and its missing words. Pops follow from
+  // registers alone, to keep the header decisions out of the queue's loop.
+  always_comb begin
+    for (int k = 0; k < 2; k++) begin
+      slot_full[k] = slot_valid[k] && slot_loaded[k] == slot_length[k];
+    end
+    load_valid = 1'b1;
+    load_slot = 1'b0;
+    if (slot_full[0]) begin
+      load_slot = 1'b1;
+    end
+    if (slot_full[0] && slot_full[1]) begin
+      load_valid = 1'b0;
+    end
+    load_header = !slot_valid[load_slot];
+    load_remaining = slot_length[load_slot] - slot_loaded[load_slot];
+  end
 
-  // Decide for one audio packet with the held header alone. The whole
-  // replacement is queued when the count covers its words.
-  function automatic logic [1:0] decision(input logic enable, input logic valid, input logic [15:0] number,
-                                          input logic [3:0] length, input logic [15:0] packet,
-                                          input logic [11:0] packet_length, input logic [4:0] count);
-    logic [15:0] distance;
-    distance = packet - number;
+  // Pop a header alone, then up to two payload words a cycle
+  always_comb begin
+    repl_pop = 2'd0;
+    if (load_valid && repl_count != 5'd0) begin
+      if (load_header || load_remaining == 4'd1 || repl_count == 5'd1) begin
+        repl_pop = 2'd1;
+      end else begin
+        repl_pop = 2'd2;
+      end
+    end
+  end
+
+  // Decide for one audio packet: 0 pass, 1 use slot 0, 2 drop slot 0,
+  // 3 drop slot 0 and use slot 1. Only whole replacements take part.
+  function automatic logic [1:0] decision(input logic [15:0] packet, input logic [11:0] packet_length,
+                                          input logic full0, input logic [15:0] number0, input logic [3:0] length0,
+                                          input logic full1, input logic [15:0] number1, input logic [3:0] length1);
+    logic [15:0] distance0;
+    logic        match0;
+    logic        match1;
+    distance0 = packet - number0;
+    match0 = distance0 == 16'd0 && {8'd0, length0} == packet_length && length0 <= 4'(WORDS);
+    match1 = number1 == packet && {8'd0, length1} == packet_length && length1 <= 4'(WORDS);
     decision = 2'd0;
-    if (enable && valid) begin
-      if (distance == 16'd0 && {8'd0, length} == packet_length && count >= {1'b0, length}) begin
+    if (full0) begin
+      if (match0) begin
         decision = 2'd1;
-      end else if ((distance != 16'd0 && distance < 16'd32768) || (distance == 16'd0 && {8'd0, length} != packet_length)) begin
-        decision = 2'd2;
+      end else if (distance0 < 16'd32768) begin
+        decision = (full1 && match1) ? 2'd3 : 2'd2;
       end
     end
   endfunction
 
+  logic              in_use_next;
+  logic [2:0]        use_index_next;
+  logic [2:0]        use_left_next;
+  logic              waiting_next;
+  logic [15:0]       waiting_number_next;
+  logic [11:0]       waiting_length_next;
+  logic              seen_next;
+  logic [15:0]       last_number_next;
+  logic              used_next;
+  logic              dropped_next;
+  logic              release_slot [2];
+  logic              use_slot;
+
   always_comb begin
-    logic [1:0] taken;
     logic       decided;
     logic [1:0] verdict;
-    held_valid_next = held_valid;
-    held_number_next = held_number;
-    held_length_next = held_length;
+    in_use_next = in_use;
+    use_index_next = use_index;
+    use_left_next = use_left;
+    use_slot = 1'b0;
     waiting_next = 1'b0;
     waiting_number_next = waiting_number;
     waiting_length_next = waiting_length;
-    use_left_next = use_left;
-    drop_left_next = drop_left;
     seen_next = seen;
     last_number_next = last_number;
     used_next = 1'b0;
     dropped_next = 1'b0;
+    release_slot[0] = 1'b0;
+    release_slot[1] = 1'b0;
     audio_valid = 2'd0;
     audio_data = '0;
-    taken = 2'd0;
     decided = 1'b0;
 
     // Decide for the audio header that waited a cycle
-    verdict = decision(replace_enable && drop_left == 5'd0, waiting && held_valid, held_number,
-                       held_length, waiting_number, waiting_length, repl_count);
-    if (waiting && verdict != 2'd0) begin
+    verdict = 2'd0;
+    if (waiting && replace_enable) begin
+      verdict = decision(waiting_number, waiting_length, slot_full[0] && !in_use, slot_number[0], slot_length[0],
+                         slot_full[1], slot_number[1], slot_length[1]);
+    end
+    if (verdict != 2'd0) begin
       decided = 1'b1;
-      held_valid_next = 1'b0;
-      used_next = verdict == 2'd1;
-      dropped_next = verdict == 2'd2;
-      if (verdict == 2'd1) begin
-        use_left_next = held_length;
-      end else begin
-        drop_left_next = {1'b0, held_length};
+      used_next = verdict[0];
+      dropped_next = verdict[1];
+      release_slot[0] = verdict[1];
+      if (verdict[0]) begin
+        in_use_next = 1'b1;
+        use_slot = verdict[1];
+        use_index_next = 3'd0;
+        use_left_next = 3'(slot_length[use_slot]);
       end
     end
 
     for (int s = 0; s < 2; s++) begin
       logic [31:0] fields;
-      logic        queued;
-      logic [15:0] number;
-      logic [3:0]  length;
-      logic [4:0]  words;
       fields = stream_data[96 - 64*s +: 32];
-
-      // Take the header from the queue head when none is held yet, as after
-      // a replacement that ended in the cycle before
-      queued = !held_valid_next && repl_count != 5'd0 && header0[20] && taken == 2'd0;
-      number = queued ? header0[19:4] : held_number_next;
-      length = queued ? header0[3:0] : held_length_next;
-      words = queued ? repl_count - 5'd1 : repl_count;
       if (stream_valid[s] && stream_header[s]) begin
 
         // Give up what is left of a cut replacement
-        drop_left_next = drop_left_next + {1'b0, use_left_next};
-        use_left_next = 4'd0;
+        if (in_use_next) begin
+          release_slot[use_slot] = 1'b1;
+          in_use_next = 1'b0;
+          use_left_next = 3'd0;
+        end
 
         // Decide at an audio header in slot 0, or wait a cycle in slot 1
         if (fields[31:28] == TYPE_AUDIO) begin
@@ -139,93 +177,144 @@ module link_replace (
             waiting_next = 1'b1;
             waiting_number_next = fields[15:0];
             waiting_length_next = fields[27:16];
-          end else if (!decided) begin
-            verdict = decision(replace_enable && drop_left_next == 5'd0, held_valid_next || queued, number,
-                               length, fields[15:0], fields[27:16], words);
+          end else if (!decided && replace_enable) begin
+            verdict = decision(fields[15:0], fields[27:16], slot_full[0] && !release_slot[0], slot_number[0],
+                               slot_length[0], slot_full[1], slot_number[1], slot_length[1]);
             if (verdict != 2'd0) begin
               decided = 1'b1;
-              held_valid_next = 1'b0;
-              used_next = verdict == 2'd1;
-              dropped_next = verdict == 2'd2;
-              if (queued) begin
-                taken = 2'd1;
-              end
-              if (verdict == 2'd1) begin
-                use_left_next = length;
-              end else begin
-                drop_left_next = {1'b0, length};
+              used_next = verdict[0];
+              dropped_next = verdict[1];
+              release_slot[0] = verdict[1];
+              if (verdict[0]) begin
+                in_use_next = 1'b1;
+                use_slot = verdict[1];
+                use_index_next = 3'd0;
+                use_left_next = 3'(slot_length[use_slot]);
               end
             end
           end
         end
 
       // Replace the payload columns
-      end else if (stream_valid[s] && use_left_next != 4'd0) begin
+      end else if (stream_valid[s] && in_use_next) begin
         audio_valid[s] = 1'b1;
-        audio_data[64 - 64*s +: 64] = (taken == 2'd0) ? repl_word0[63:0] : repl_word1[63:0];
-        taken = taken + 2'd1;
-        use_left_next = use_left_next - 4'd1;
-      end
-    end
-
-    if (stream_cut) begin
-      drop_left_next = drop_left_next + {1'b0, use_left_next};
-      use_left_next = 4'd0;
-    end
-
-    // Clear dropped words, then take the next header
-    for (int b = 0; b < 2; b++) begin
-      logic [20:0] head;
-      head = (taken == 2'd0) ? header0 : header1;
-      if (taken != 2'd2 && 5'(taken) < repl_count && use_left_next == 4'd0) begin
-        if (drop_left_next != 5'd0) begin
-          drop_left_next = drop_left_next - 5'd1;
-          taken = taken + 2'd1;
-        end else if (!held_valid_next && head[20]) begin
-          held_valid_next = 1'b1;
-          held_number_next = head[19:4];
-          held_length_next = head[3:0];
-          taken = taken + 2'd1;
-        end else if (!held_valid_next && !head[20]) begin
-          taken = taken + 2'd1;
+        audio_data[64 - 64*s +: 64] = slot_words[use_slot][use_index_next[1:0]];
+        use_index_next = use_index_next + 3'd1;
+        use_left_next = use_left_next - 3'd1;
+        if (use_left_next == 3'd0) begin
+          release_slot[use_slot] = 1'b1;
+          in_use_next = 1'b0;
         end
       end
     end
 
-    // Drop a held replacement whose packet has passed
-    if (held_valid && seen && replace_enable && !decided && !waiting_next && drop_left == 5'd0
-        && use_left == 4'd0 && 16'(last_number - held_number) < 16'd32768) begin
-      dropped_next = 1'b1;
-      drop_left_next = {1'b0, held_length};
-      held_valid_next = 1'b0;
+    // Give up the replacement on a cut
+    if (stream_cut && in_use_next) begin
+      release_slot[use_slot] = 1'b1;
+      in_use_next = 1'b0;
+      use_left_next = 3'd0;
     end
 
-    repl_pop = taken;
+    // Drop a whole replacement whose packet has passed
+    if (slot_full[0] && !in_use && !in_use_next && seen && replace_enable && !decided && !waiting
+        && !waiting_next && 16'(last_number - slot_number[0]) < 16'd32768) begin
+      dropped_next = 1'b1;
+      release_slot[0] = 1'b1;
+    end
+  end
+
+  logic              next_valid [2];
+  logic [15:0]       next_number [2];
+  logic [3:0]        next_length [2];
+  logic [3:0]        next_loaded [2];
+  logic [63:0]       next_words [2][WORDS];
+
+  // Move the slots up over released ones, then load the popped words
+  always_comb begin
+    logic       target;
+    logic [3:0] index;
+    next_valid[1] = slot_valid[1] && !release_slot[1];
+    next_number[1] = slot_number[1];
+    next_length[1] = slot_length[1];
+    next_loaded[1] = slot_loaded[1];
+    next_words[1] = slot_words[1];
+    next_valid[0] = slot_valid[0];
+    next_number[0] = slot_number[0];
+    next_length[0] = slot_length[0];
+    next_loaded[0] = slot_loaded[0];
+    next_words[0] = slot_words[0];
+    target = load_slot;
+    if (release_slot[0] || !slot_valid[0]) begin
+      next_valid[0] = slot_valid[1] && !release_slot[1];
+      next_number[0] = slot_number[1];
+      next_length[0] = slot_length[1];
+      next_loaded[0] = slot_loaded[1];
+      next_words[0] = slot_words[1];
+      next_valid[1] = 1'b0;
+      target = 1'b0;
+    end
+
+    // Take a header, or store payload words and discard those beyond the fourth
+    index = next_loaded[target];
+    if (repl_pop != 2'd0 && load_header) begin
+      next_valid[target] = repl_word0[64];
+      next_number[target] = repl_word0[58:43];
+      next_length[target] = repl_word0[42:39];
+      next_loaded[target] = 4'd0;
+    end else if (repl_pop != 2'd0) begin
+      if (index < 4'(WORDS)) begin
+        next_words[target][index[1:0]] = repl_word0[63:0];
+      end
+      if (repl_pop == 2'd2 && index < 4'(WORDS - 1)) begin
+        next_words[target][index[1:0] + 2'd1] = repl_word1[63:0];
+      end
+      next_loaded[target] = index + 4'(repl_pop);
+    end
   end
 
   always_ff @(posedge clk_core) begin
     if (!rst_core_n) begin
-      held_valid <= 1'b0;
-      held_number <= 16'd0;
-      held_length <= 4'd0;
+      for (int k = 0; k < 2; k++) begin
+        slot_valid[k] <= 1'b0;
+        slot_number[k] <= 16'd0;
+        slot_length[k] <= 4'd0;
+        slot_loaded[k] <= 4'd0;
+        for (int w = 0; w < WORDS; w++) begin
+          slot_words[k][w] <= 64'd0;
+        end
+      end
+    end else begin
+      for (int k = 0; k < 2; k++) begin
+        slot_valid[k] <= next_valid[k];
+        slot_number[k] <= next_number[k];
+        slot_length[k] <= next_length[k];
+        slot_loaded[k] <= next_loaded[k];
+        for (int w = 0; w < WORDS; w++) begin
+          slot_words[k][w] <= next_words[k][w];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_core_n) begin
+      in_use <= 1'b0;
+      use_index <= 3'd0;
+      use_left <= 3'd0;
       waiting <= 1'b0;
       waiting_number <= 16'd0;
       waiting_length <= 12'd0;
-      use_left <= 4'd0;
-      drop_left <= 5'd0;
       seen <= 1'b0;
       last_number <= 16'd0;
       repl_used <= 1'b0;
       repl_dropped <= 1'b0;
     end else begin
-      held_valid <= held_valid_next;
-      held_number <= held_number_next;
-      held_length <= held_length_next;
+      in_use <= in_use_next;
+      use_index <= use_index_next;
+      use_left <= use_left_next;
       waiting <= waiting_next;
       waiting_number <= waiting_number_next;
       waiting_length <= waiting_length_next;
-      use_left <= use_left_next;
-      drop_left <= drop_left_next;
       seen <= seen_next;
       last_number <= last_number_next;
       repl_used <= used_next;

@@ -352,6 +352,7 @@ module rs_chien_forney
   logic search_running;
   assign search_running = searching | eval_valid | slot_valid_stage | divide_valid;
 
-  assert property (@(posedge clk_core) !rst_core_n || !(start && search_running));
+  // Check that starts wait, except while the reset is low or still unknown
+  assert property (@(posedge clk_core) disable iff (rst_core_n !== 1'b1) !(start && search_running));
 
 endmodule

@@ -129,7 +129,8 @@ module rs_kes
   assign lambda_degree = length[2:0];
   assign degree_fail = length > 4'(RS_T) || {1'b0, locator_top} != length;
 
-  // starts must not overlap an iteration run
-  assert property (@(posedge clk_core) !rst_core_n || !(start && busy));
+  // Check that starts never overlap an iteration run. The check waits while the
+  // synchronized reset is low or still unknown at the first edges.
+  assert property (@(posedge clk_core) disable iff (rst_core_n !== 1'b1) !(start && busy));
 
 endmodule

@@ -13,6 +13,7 @@ module kankan_frl_tb;
   localparam int CODEWORD_CHARACTERS = 99;
   localparam int PROGRESS_EVERY = 2000;
   localparam int WATCHDOG_CYCLES = 5000;
+  localparam int RESET_SYNC_CYCLES = 2;
   localparam realtime SIDEBAND_PERIOD = 2.5;
   localparam realtime SIDEBAND_START = 0.7;
 
@@ -134,6 +135,7 @@ module kankan_frl_tb;
   int tx_low_errors;
   int latency_errors;
   bit core_reset_before;
+  int cycles_since_release;
 
   int in_flight_cycle [LANES][IN_FLIGHT];
   int in_flight_head [LANES];
@@ -436,6 +438,7 @@ module kankan_frl_tb;
   task automatic apply_line(int now);
     logic [7:0] control;
     logic [39:0] lane_word;
+    int dropped_lanes;
     control = control_memory[now];
 
     if (now == 0 || control[0] !== rst_core_n)
@@ -451,14 +454,27 @@ module kankan_frl_tb;
       rx_data[lane] = lane_word[35:0];
     end
 
+    // Clear the lanes in reset
     if (!control[0]) begin
+      cycles_since_release = 0;
       for (int lane = 0; lane < LANES; lane++) begin
         in_flight_head[lane] = 0;
         in_flight_tail[lane] = 0;
         characters_in[lane] = 0;
         characters_out[lane] = 0;
       end
+    end else if (cycles_since_release < RESET_SYNC_CYCLES) begin
+      // Skip characters while the reset synchronizer releases the core. The design drops
+      // those of the cycle rst_core_n rises and of the next one.
+      cycles_since_release++;
+      dropped_lanes = 0;
+      for (int lane = 0; lane < LANES; lane++)
+        dropped_lanes += int'(rx_valid[lane] != 2'b00);
+      if (dropped_lanes > 0)
+        $display("cycle %0d: characters on %0d lanes dropped by the core reset synchronizer", now, dropped_lanes);
     end else begin
+
+      // Track characters in flight
       for (int lane = 0; lane < LANES; lane++) begin
         for (int slot = 0; slot < 2; slot++) begin
           if (rx_valid[lane][slot]) begin
@@ -919,6 +935,7 @@ module kankan_frl_tb;
     rst_core_n = control_memory[0][0];
     rst_sb_n = control_memory[0][1];
     core_reset_before = 1'b1;
+    cycles_since_release = 0;
     loaded = 1'b1;
 
     // Step through the cycles

@@ -426,7 +426,8 @@ module link_tb;
     logic        copy;
     header = {kind, 12'(length), number, 32'd0};
     replace = 1'b0;
-    if (kind == 4'd3 && model_ctrl[1]) begin
+    // Skip the replacement queue while a damaged column holds the link
+    if (kind == 4'd3 && model_ctrl[1] && !model_hold && column_count != bad_target) begin
       while (model_replacements.size() != 0 && 16'(number - model_replacements[0].number) != 16'd0
              && 16'(number - model_replacements[0].number) < 16'd32768) begin
         void'(model_replacements.pop_front());
@@ -918,6 +919,33 @@ module link_tb;
     report("bad codeword hold", errors_before);
   endtask
 
+  // A header lost in a damaged column leaves its replacement to be dropped
+  // at the next audio header, which still takes its own
+  task automatic test_lost_header();
+    int errors_before;
+    errors_before = errors;
+    reset_link();
+    void'($urandom(13));
+    rate_mode = 0;
+    cfg_link_ctrl = 3'b010;
+    add_control(SR);
+    add_video(12'd1, 14'd0, 2'd0, 2'd0, 2, 1'b1);
+    queue_replacement(16'd22, 3);
+    queue_replacement(16'd23, 2);
+    bad_target = column_count;
+    add_audio(4'd3, 16'd22, 3);
+    add_other(4'd2, 10);
+    add_control(SSB);
+    add_audio(4'd3, 16'd23, 2);
+    add_other(4'd0, 3);
+    run_traffic(3000);
+    if (used_events != 1 || dropped_events != 1 || repl_queue.size() != 0) begin
+      fail($sformatf("lost header: used %0d dropped %0d, %0d words left", used_events, dropped_events,
+                     repl_queue.size()));
+    end
+    report("lost audio header", errors_before);
+  endtask
+
   // A column of mixed kinds drops lock until the next SSB
   task automatic test_mismatch();
     int errors_before;
@@ -999,6 +1027,7 @@ module link_tb;
     test_skew(5);
     test_replace();
     test_hold();
+    test_lost_header();
     test_mismatch();
     test_copy_loss();
     test_reset();
