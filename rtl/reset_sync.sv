@@ -21,7 +21,22 @@ module reset_sync (
     end
   end
 
-  // bypass in test mode so scan controls the reset
-  assign rst_n_sync = test_mode ? rst_n_async : release_n;
+  // Build the test-mode bypass from kit cells. A synthesized mux gets a
+  // consensus term that lets the raw reset past the synchronizer even with
+  // test_mode held at 0, so the AND-OR is instantiated instead.
+  logic test_mode_n;
+
+  INVx1_ASAP7_75t_R u_test_mode_inv (
+    .A (test_mode),
+    .Y (test_mode_n)
+  );
+
+  AO22x1_ASAP7_75t_R u_bypass (
+    .A1 (test_mode),
+    .A2 (rst_n_async),
+    .B1 (test_mode_n),
+    .B2 (release_n),
+    .Y  (rst_n_sync)
+  );
 
 endmodule
