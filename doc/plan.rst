@@ -458,9 +458,18 @@ with replacement enabled:
   passes unchanged.
 * otherwise the packet passes unchanged.
 
-Headers are taken off the queue ahead of time, payload words are popped as
-their columns pass, and dropped replacements are popped in the background, up
-to two words a cycle.
+The link takes up to two whole replacements (a header and up to four words
+each) from the queue into slots of its own, ahead of their packets, and their
+places return as credits when they are taken. The processor can therefore
+have up to ten words more outstanding than the queue holds. A replacement of
+more than four words is never used, which matters only for input outside the
+link format.
+
+At one audio header the link drops at most one stale replacement and then
+uses the next. If two or more stale replacements stand ahead of the right
+one, the others are dropped in the following cycles and that packet is not
+replaced. This is a known limit of the design, and the bench does not reach
+it.
 
 Copy to the processor
 ~~~~~~~~~~~~~~~~~~~~~
