@@ -44,6 +44,8 @@ module dest_queue #(
   logic [1:0]       taken_words;
   logic [RBITS-1:0] even_row;
   logic [RBITS-1:0] odd_row;
+  logic             word0_odd;
+  logic             word1_even;
   logic [WIDTH-1:0] even_word;
   logic [WIDTH-1:0] odd_word;
 
@@ -90,6 +92,8 @@ module dest_queue #(
       read_pointer   <= '0;
       even_row       <= '0;
       odd_row        <= '0;
+      word0_odd      <= 1'b0;
+      word1_even     <= 1'b0;
     end else begin
       write_pointer <= write_next;
 
@@ -100,6 +104,8 @@ module dest_queue #(
       read_pointer <= read_after[taken_words];
       even_row     <= even_after[taken_words];
       odd_row      <= read_after[taken_words][ABITS-1:1];
+      word0_odd    <= read_after[taken_words][0];
+      word1_even   <= read_after[taken_words][0];
     end
   end
 
@@ -148,8 +154,9 @@ module dest_queue #(
   assign even_word = even_bank[even_row];
   assign odd_word  = odd_bank[odd_row];
 
-  // order the two words by head parity
-  assign word0 = read_pointer[0] ? odd_word : even_word;
-  assign word1 = read_pointer[0] ? even_word : odd_word;
+  // Order the two words by head parity. Each word has its own copy of the
+  // parity bit, so that the wide select stays off the pointer.
+  assign word0 = word0_odd ? odd_word : even_word;
+  assign word1 = word1_even ? even_word : odd_word;
 
 endmodule

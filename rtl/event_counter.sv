@@ -9,15 +9,16 @@ module event_counter (
 );
 
   logic [16:0] sum;
-  logic [15:0] base;
+
+  // add the events, then clear or saturate
+  assign sum = {1'b0, value} + {15'd0, events};
 
   // count from zero in the clearing cycle
-  assign base = clear ? 16'd0 : value;
-  assign sum  = {1'b0, base} + {15'd0, events};
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       value <= '0;
+    end else if (clear) begin
+      value <= {14'd0, events};
     end else if (sum[16]) begin
       value <= 16'hFFFF;
     end else begin

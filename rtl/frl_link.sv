@@ -252,6 +252,7 @@ module frl_link #(
   end
 
   // Unit positions (stage 3)
+  logic         s3_pairs;
   logic         s4_units_on;
   logic [5:0]   s4_eligible;
   logic [89:0]  s4_pixel;
@@ -259,7 +260,7 @@ module frl_link #(
   logic [3:0]   s4_frame;
   logic [1:0]   s4_sampling;
   logic [1:0]   s4_depth;
-  logic [6:0]   s4_first_offset;
+  logic [6:0]   s4_unit_shift;
   logic         s4_carry_on;
   logic         s4_tail_valid;
   logic [2:0]   s4_tail_index;
@@ -286,8 +287,9 @@ module frl_link #(
     .unit_line      (s4_line),
     .unit_frame     (s4_frame),
     .unit_sampling  (s4_sampling),
+    .upcoming_pairs (s3_pairs),
     .unit_depth     (s4_depth),
-    .first_offset   (s4_first_offset),
+    .unit_shift     (s4_unit_shift),
     .carry_on       (s4_carry_on),
     .tail_valid     (s4_tail_valid),
     .tail_index     (s4_tail_index),
@@ -299,36 +301,48 @@ module frl_link #(
   );
 
   // OSD indices (stage 4)
-  logic [5:0]   s5_replace;
+  logic [5:0]   s5_indexed;
   logic [23:0]  s5_index;
 
   osd_match u_osd (
-    .clk_core      (clk_core),
-    .rst_core_n    (rst_core_n),
-    .unit_eligible (s4_eligible),
-    .unit_pixel    (s4_pixel),
-    .unit_line     (s4_line),
-    .unit_frame    (s4_frame),
-    .unit_pairs    (s4_sampling[1]),
-    .key           (key),
-    .packet_valid  (s4_packet_valid),
-    .packet_line   (s4_packet_line),
-    .packet_pixel  (s4_packet_pixel),
-    .frame_number  (frame_number),
-    .osd_word0     (osd_word0),
-    .osd_word1     (osd_word1),
-    .osd_count     (osd_count),
-    .osd_pop       (osd_pop),
-    .unit_replace  (s5_replace),
-    .unit_index    (s5_index),
-    .osd_late      (ev_osd_late)
+    .clk_core       (clk_core),
+    .rst_core_n     (rst_core_n),
+    .unit_eligible  (s4_eligible),
+    .unit_pixel     (s4_pixel),
+    .unit_line      (s4_line),
+    .unit_frame     (s4_frame),
+    .upcoming_pairs (s3_pairs),
+    .packet_valid   (s4_packet_valid),
+    .packet_line    (s4_packet_line),
+    .packet_pixel   (s4_packet_pixel),
+    .frame_number   (frame_number),
+    .osd_word0      (osd_word0),
+    .osd_word1      (osd_word1),
+    .osd_count      (osd_count),
+    .osd_pop        (osd_pop),
+    .unit_indexed   (s5_indexed),
+    .unit_index     (s5_index),
+    .osd_late       (ev_osd_late)
   );
+
+  // Decode the pixel format a stage early, because its select fans out
+  // over the whole placement in stage 5
+  logic [8:0]   s4_format;
+
+  always_comb begin
+    int class_index;
+    class_index = (s4_sampling == 2'd2) ? 1 : (s4_sampling == 2'd3 ? 2 : 0);
+    for (int f = 0; f < 9; f++) begin
+      s4_format[f] = f / 3 == class_index && f % 3 == int'(s4_depth);
+    end
+  end
 
   logic         s5_units_on;
   logic [1:0]   s5_sampling;
-  logic [1:0]   s5_depth;
+  logic [8:0]   s5_format;
   logic         s5_line_odd;
-  logic [6:0]   s5_first_offset;
+  logic [6:0]   s5_unit_shift;
+  logic [3:0]   s5_key;
   logic         s5_carry_on;
   logic         s5_tail_valid;
   logic [2:0]   s5_tail_index;
@@ -337,18 +351,20 @@ module frl_link #(
     if (!rst_core_n) begin
       s5_units_on <= 1'b0;
       s5_sampling <= 2'd0;
-      s5_depth <= 2'd0;
+      s5_format <= 9'd0;
       s5_line_odd <= 1'b0;
-      s5_first_offset <= 7'd0;
+      s5_unit_shift <= 7'd0;
+      s5_key <= 4'd0;
       s5_carry_on <= 1'b0;
       s5_tail_valid <= 1'b0;
       s5_tail_index <= 3'd0;
     end else begin
       s5_units_on <= s4_units_on;
       s5_sampling <= s4_sampling;
-      s5_depth <= s4_depth;
+      s5_format <= s4_format;
       s5_line_odd <= s4_line[0];
-      s5_first_offset <= s4_first_offset;
+      s5_unit_shift <= s4_unit_shift;
+      s5_key <= key;
       s5_carry_on <= s4_carry_on;
       s5_tail_valid <= s4_tail_valid;
       s5_tail_index <= s4_tail_index;
@@ -360,6 +376,7 @@ module frl_link #(
   logic [127:0] audio_data;
   logic [142:0] s6_bits;
   logic [142:0] s6_mask;
+  logic [1:0]   s6_audio_mask;
   logic [3:0]   s6_fine_shift;
 
   link_replace u_replace (
@@ -385,19 +402,21 @@ module frl_link #(
     .rst_core_n    (rst_core_n),
     .units_on      (s5_units_on),
     .unit_sampling (s5_sampling),
-    .unit_depth    (s5_depth),
+    .unit_format   (s5_format),
     .line_odd      (s5_line_odd),
-    .first_offset  (s5_first_offset),
+    .unit_shift    (s5_unit_shift),
     .carry_on      (s5_carry_on),
     .tail_valid    (s5_tail_valid),
     .tail_index    (s5_tail_index),
-    .unit_replace  (s5_replace),
+    .unit_indexed  (s5_indexed),
     .unit_index    (s5_index),
+    .key           (s5_key),
     .palette       (palette),
     .audio_valid   (audio_valid),
     .audio_data    (audio_data),
     .replace_bits  (s6_bits),
     .replace_mask  (s6_mask),
+    .audio_mask    (s6_audio_mask),
     .fine_shift    (s6_fine_shift)
   );
 
@@ -408,7 +427,7 @@ module frl_link #(
 
   always_comb begin
     merge_bits = 128'(s6_bits >> (4'd15 - s6_fine_shift));
-    merge_mask = 128'(s6_mask >> (4'd15 - s6_fine_shift));
+    merge_mask = 128'(s6_mask >> (4'd15 - s6_fine_shift)) | {{64{s6_audio_mask[0]}}, {64{s6_audio_mask[1]}}};
     merged = (merge_bits & merge_mask) | (stream_data[6] & ~merge_mask);
   end
 

@@ -6,14 +6,15 @@ module pixel_overlay (
 
   input  logic         units_on,
   input  logic [1:0]   unit_sampling,
-  input  logic [1:0]   unit_depth,
+  input  logic [8:0]   unit_format,
   input  logic         line_odd,
-  input  logic [6:0]   first_offset,
+  input  logic [6:0]   unit_shift,
   input  logic         carry_on,
   input  logic         tail_valid,
   input  logic [2:0]   tail_index,
-  input  logic [5:0]   unit_replace,
+  input  logic [5:0]   unit_indexed,
   input  logic [23:0]  unit_index,
+  input  logic [3:0]   key,
   input  logic [575:0] palette,
 
   input  logic [1:0]   audio_valid,
@@ -21,6 +22,7 @@ module pixel_overlay (
 
   output logic [142:0] replace_bits,
   output logic [142:0] replace_mask,
+  output logic [1:0]   audio_mask,
   output logic [3:0]   fine_shift
 );
 
@@ -62,32 +64,10 @@ module pixel_overlay (
     source_bit = 36 * source_slot(format, position) + 12 * field + component - 1 - offset % component;
   endfunction
 
-  logic [8:0]   format_select;
-  logic [5:0]   unit_bits;
   logic [251:0] entries;
   logic [6:0]   flags;
   logic [35:0]  carry_entry;
   logic         carry_replace;
-
-  // Decode the format
-  always_comb begin
-    int class_index;
-    class_index = (unit_sampling == 2'd2) ? 1 : (unit_sampling == 2'd3 ? 2 : 0);
-    format_select = 9'd0;
-    for (int f = 0; f < 9; f++) begin
-      format_select[f] = f / 3 == class_index && f % 3 == int'(unit_depth);
-    end
-    case (unit_depth)
-      2'd0:    unit_bits = 6'd8;
-      2'd1:    unit_bits = 6'd10;
-      default: unit_bits = 6'd12;
-    endcase
-    if (unit_sampling == 2'd2) begin
-      unit_bits = unit_bits << 2;
-    end else begin
-      unit_bits = 6'(unit_bits * 3);
-    end
-  end
 
   // Look up the colour table
   always_comb begin
@@ -100,7 +80,7 @@ module pixel_overlay (
         entry[23:12] = entry[11:0];
       end
       entries[36*(j+1) +: 36] = entry;
-      flags[j+1] = unit_replace[j];
+      flags[j+1] = unit_indexed[j] && unit_index[4*j +: 4] != key;
     end
   end
 
@@ -129,19 +109,17 @@ module pixel_overlay (
         assign mask_by_format[f] = 1'b0;
       end
     end
-    assign placed_bits[PLACED - 1 - p] = |(value_by_format & format_select);
-    assign placed_mask[PLACED - 1 - p] = |(mask_by_format & format_select);
+    assign placed_bits[PLACED - 1 - p] = |(value_by_format & unit_format);
+    assign placed_mask[PLACED - 1 - p] = |(mask_by_format & unit_format);
   end
 
   // Shift by whole sixteens ahead of the final shift
-  logic [6:0]   shift;
   logic [6:0]   right_shift;
   logic [142:0] shifted_bits;
   logic [142:0] shifted_mask;
 
   always_comb begin
-    shift = 7'(unit_bits) - first_offset + 7'd64;
-    right_shift = 7'd112 - {shift[6:4], 4'd0};
+    right_shift = 7'd112 - {unit_shift[6:4], 4'd0};
     shifted_bits = 143'({64'd0, placed_bits, 15'd0} >> right_shift);
     shifted_mask = 143'({64'd0, placed_mask, 15'd0} >> right_shift);
   end
@@ -150,19 +128,18 @@ module pixel_overlay (
     if (!rst_core_n) begin
       replace_bits <= '0;
       replace_mask <= '0;
+      audio_mask <= 2'd0;
       fine_shift <= 4'd0;
       carry_entry <= 36'd0;
       carry_replace <= 1'b0;
     end else begin
-      if (audio_valid != 2'd0) begin
-        replace_bits <= {audio_data, 15'd0};
-        replace_mask <= {{64{audio_valid[0]}}, {64{audio_valid[1]}}, 15'd0};
-        fine_shift <= 4'd0;
-      end else begin
-        replace_bits <= shifted_bits;
-        replace_mask <= shifted_mask;
-        fine_shift <= units_on ? shift[3:0] : 4'd0;
-      end
+      // Merge the replacement payload without a select, because it arrives
+      // late with a wide fan-out. It is zero outside its valid slots, and a
+      // cycle that holds replaced columns places no unit.
+      replace_bits <= (shifted_bits & shifted_mask) | {audio_data, 15'd0};
+      replace_mask <= shifted_mask;
+      audio_mask <= audio_valid;
+      fine_shift <= units_on ? unit_shift[3:0] : 4'd0;
 
       // Keep the unit that runs into the next cycle
       if (units_on) begin

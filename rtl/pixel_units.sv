@@ -22,8 +22,9 @@ module pixel_units (
   output logic [11:0]  unit_line,
   output logic [3:0]   unit_frame,
   output logic [1:0]   unit_sampling,
+  output logic         upcoming_pairs,
   output logic [1:0]   unit_depth,
-  output logic [6:0]   first_offset,
+  output logic [6:0]   unit_shift,
   output logic         carry_on,
   output logic         tail_valid,
   output logic [2:0]   tail_index,
@@ -76,6 +77,7 @@ module pixel_units (
   logic [1:0]  span_depth;
   logic [5:0]  span_unit;
   logic        span_carry;
+  logic        span_header;
 
   always_comb begin
     span_on = 1'b0;
@@ -87,6 +89,7 @@ module pixel_units (
     span_sampling = sampling;
     span_depth = depth;
     span_carry = 1'b0;
+    span_header = 1'b0;
     if (active && stream_valid[0] && !stream_header[0]) begin
       span_on = 1'b1;
       span_carry = phase != 6'd0;
@@ -97,6 +100,7 @@ module pixel_units (
     end else if (stream_valid[0] && stream_header[0] && video_header(stream_data[127:124], stream_data[83:82])
                  && stream_valid[1] && !stream_header[1]) begin
       span_on = 1'b1;
+      span_header = 1'b1;
       span_start = 8'd64;
       span_end = 8'd128;
       span_ends = stream_last[1];
@@ -106,6 +110,21 @@ module pixel_units (
       span_depth = stream_data[83:82];
     end
     span_unit = unit_bits(span_sampling, span_depth);
+  end
+
+  // Tell the OSD match the step of the units registered below
+  assign upcoming_pairs = span_sampling[1];
+
+  // Count unit pixels from the kept position and from a header alike, and
+  // let the span only select, because the header test comes late
+  logic [14:0] kept_pixel [6];
+  logic [14:0] header_pixel [6];
+
+  always_comb begin
+    for (int j = 0; j < 6; j++) begin
+      kept_pixel[j] = next_pixel + 15'(sampling[1] ? 2 * j : j);
+      header_pixel[j] = {1'b0, stream_data[99:86]} + 15'(stream_data[85] ? 2 * j : j);
+    end
   end
 
   // Place the units that start in the span
@@ -125,27 +144,42 @@ module pixel_units (
     for (int j = 0; j < 6; j++) begin
       started[j] = span_on && start[j] < {1'b0, span_end};
       whole[j] = start[j] + {3'd0, span_unit} <= {1'b0, span_end};
-      pixel[j] = span_pixel + 15'(step * j);
+      pixel[j] = span_header ? header_pixel[j] : kept_pixel[j];
       if (started[j]) begin
         started_count = 3'(j + 1);
       end
     end
   end
 
-  // Test the window for each unit
-  logic        line_inside;
-  logic [15:0] past_x0;
-  logic [15:0] before_x1;
+  // Test the window from the kept position and from a header alike
+  logic [5:0]  kept_inside;
+  logic [5:0]  header_inside;
   logic [5:0]  eligible;
 
   always_comb begin
-    line_inside = span_line >= window_y0 && span_line <= window_y1;
-    past_x0 = {1'b0, span_pixel} - {2'd0, window_x0};
-    before_x1 = {2'd0, window_x1} - {1'b0, span_pixel};
+    logic        kept_line_inside;
+    logic        header_line_inside;
+    logic [15:0] kept_past_x0;
+    logic [15:0] kept_before_x1;
+    logic [15:0] header_past_x0;
+    logic [15:0] header_before_x1;
+    kept_line_inside = line >= window_y0 && line <= window_y1;
+    header_line_inside = stream_data[111:100] >= window_y0 && stream_data[111:100] <= window_y1;
+    kept_past_x0 = {1'b0, next_pixel} - {2'd0, window_x0};
+    kept_before_x1 = {2'd0, window_x1} - {1'b0, next_pixel};
+    header_past_x0 = {2'd0, stream_data[99:86]} - {2'd0, window_x0};
+    header_before_x1 = {2'd0, window_x1} - {2'd0, stream_data[99:86]};
     for (int j = 0; j < 6; j++) begin
-      eligible[j] = started[j] && (whole[j] || !span_ends) && overlay_enable && line_inside
-                    && $signed(past_x0) >= -$signed(16'(step * j))
-                    && $signed(before_x1) >= $signed(16'(step * j));
+      logic [15:0] kept_offset;
+      logic [15:0] header_offset;
+      kept_offset = 16'(sampling[1] ? 2 * j : j);
+      header_offset = 16'(stream_data[85] ? 2 * j : j);
+      kept_inside[j] = kept_line_inside && $signed(kept_past_x0) >= -$signed(kept_offset)
+                       && $signed(kept_before_x1) >= $signed(kept_offset);
+      header_inside[j] = header_line_inside && $signed(header_past_x0) >= -$signed(header_offset)
+                         && $signed(header_before_x1) >= $signed(header_offset);
+      eligible[j] = started[j] && (whole[j] || !span_ends) && overlay_enable
+                    && (span_header ? header_inside[j] : kept_inside[j]);
     end
   end
 
@@ -238,7 +272,7 @@ module pixel_units (
       unit_frame <= 4'd0;
       unit_sampling <= 2'd0;
       unit_depth <= 2'd0;
-      first_offset <= 7'd0;
+      unit_shift <= 7'd0;
       carry_on <= 1'b0;
       tail_valid <= 1'b0;
       tail_index <= 3'd0;
@@ -267,7 +301,7 @@ module pixel_units (
       unit_frame <= unit_frame_next;
       unit_sampling <= span_sampling;
       unit_depth <= span_depth;
-      first_offset <= span_start[6:0];
+      unit_shift <= 7'(span_unit) - span_start[6:0] + 7'd64;
       carry_on <= span_carry;
       tail_valid <= tail_next;
       tail_index <= started_count - 3'd1;

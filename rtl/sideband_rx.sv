@@ -230,11 +230,13 @@ module sideband_rx (
   end
 
   // drive the queues a cycle later, and drop partial packets while either side is in reset
+  // The cancel register is set in reset rather than gated by it, so that the
+  // widely fanned-out reset stays off the queues' count paths.
   always_ff @(posedge clk_core) begin
     if (!rst_sideband_core_n) begin
       queue_push   <= '0;
       queue_commit <= '0;
-      queue_cancel <= '0;
+      queue_cancel <= '1;
     end else begin
       queue_push   <= push;
       queue_commit <= commit;
@@ -242,7 +244,7 @@ module sideband_rx (
     end
   end
 
-  assign queue_abort = queue_cancel | {5{!rst_sideband_core_n}};
+  assign queue_abort = queue_cancel;
 
   // follow the open packet
   always_ff @(posedge clk_core) begin

@@ -141,7 +141,9 @@ module sideband_tx (
   assign credit_any = (credit_config != '0) | (credit_repl_main != '0) | (credit_repl_zone2 != '0)
                     | (credit_osd_main != '0) | (credit_osd_zone2 != '0);
 
-  // pick the next word
+  // Pick the next word. Every register here is held in reset, so only the
+  // handshakes that leave the block are gated by the reset, to keep its wide
+  // net off the word select.
   assign slot_free = !out_valid | fifo_ready;
 
   assign copy_start = copy_valid & copy_first;
@@ -156,7 +158,7 @@ module sideband_tx (
     copy_take       = '0;
     copy_end        = 1'b0;
 
-    if (rst_sideband_core_n && slot_free) begin
+    if (slot_free) begin
       if (copy_active) begin
         if (copy_first[copy_link]) begin
           copy_end = 1'b1;
@@ -185,42 +187,45 @@ module sideband_tx (
 
   assign copy_main_ready  = rst_sideband_core_n & (copy_take[0] | load_copy_start[0] | copy_drain[0]);
   assign copy_zone2_ready = rst_sideband_core_n & (copy_take[1] | load_copy_start[1] | copy_drain[1]);
-  assign read_ready       = load_read;
+  assign read_ready       = rst_sideband_core_n & load_read;
 
-  // build the word
+  // Build the word. A copy word enters at the last select only, because it
+  // comes late from the copy buffer's read.
+  logic        load_copy;
+  logic [63:0] own_data;
+
+  assign load_copy = (copy_take != '0) || (load_copy_start != '0);
+
   always_comb begin
     load       = 1'b1;
-    load_first = 1'b1;
-    load_data  = '0;
+    load_first = (copy_take == '0);
+    own_data   = '0;
 
-    if (copy_take != '0) begin
-      load_first = 1'b0;
-      load_data  = copy_data[copy_link];
-    end else if (load_restart) begin
-      load_data[63:60] = TYPE_RESTART;
-      load_data[59:55] = 5'd8  - {1'b0, config_stored};
-      load_data[54:50] = 5'd16 - repl_main_stored;
-      load_data[49:45] = 5'd16 - repl_zone2_stored;
-      load_data[44:40] = 5'd8  - {1'b0, osd_main_stored};
-      load_data[39:35] = 5'd8  - {1'b0, osd_zone2_stored};
+    if (load_restart) begin
+      own_data[63:60] = TYPE_RESTART;
+      own_data[59:55] = 5'd8  - {1'b0, config_stored};
+      own_data[54:50] = 5'd16 - repl_main_stored;
+      own_data[49:45] = 5'd16 - repl_zone2_stored;
+      own_data[44:40] = 5'd8  - {1'b0, osd_main_stored};
+      own_data[39:35] = 5'd8  - {1'b0, osd_zone2_stored};
     end else if (load_read) begin
-      load_data = {TYPE_READ_DATA, read_address, read_data};
+      own_data = {TYPE_READ_DATA, read_address, read_data};
     end else if (load_credit) begin
-      load_data[63:60] = TYPE_CREDIT;
-      load_data[59:55] = credit_config;
-      load_data[54:50] = credit_repl_main;
-      load_data[49:45] = credit_repl_zone2;
-      load_data[44:40] = credit_osd_main;
-      load_data[39:35] = credit_osd_zone2;
+      own_data[63:60] = TYPE_CREDIT;
+      own_data[59:55] = credit_config;
+      own_data[54:50] = credit_repl_main;
+      own_data[49:45] = credit_repl_zone2;
+      own_data[44:40] = credit_osd_main;
+      own_data[39:35] = credit_osd_zone2;
     end else if (load_frame != '0) begin
-      load_data[63:60] = TYPE_FRAME;
-      load_data[59]    = load_frame[1];
-      load_data[58:55] = load_frame[1] ? frame_number[1] : frame_number[0];
-    end else if (load_copy_start != '0) begin
-      load_data = copy_data[start_link];
-    end else begin
+      own_data[63:60] = TYPE_FRAME;
+      own_data[59]    = load_frame[1];
+      own_data[58:55] = load_frame[1] ? frame_number[1] : frame_number[0];
+    end else if (!load_copy) begin
       load = 1'b0;
     end
+
+    load_data = load_copy ? copy_data[(copy_take != '0) ? copy_link : start_link] : own_data;
   end
 
   // hold the word for the crossing
