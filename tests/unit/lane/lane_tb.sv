@@ -75,7 +75,17 @@ module lane_tb;
     .scan_out             (scan_out)
   );
 
-  always #1 clk_core = ~clk_core;
+  // Take the clock period from the run, 943 ps unless told
+  real half_period_ns = 0.4715;
+  real period_ns;
+
+  initial begin
+    if ($value$plusargs("period_ns=%f", period_ns)) begin
+      half_period_ns = period_ns / 2.0;
+    end
+  end
+
+  always #(half_period_ns) clk_core = ~clk_core;
 
   // ----------------------------------------------------------------------
   // Reference arithmetic
@@ -957,9 +967,10 @@ module lane_tb;
 
     $display("checked %0d tx cycles and %0d dec cycles", checked_tx, checked_dec);
     if (errors_found == 0 && checked_tx > 1000) begin
-      $display("LANE BENCH PASS");
+      $display("BENCH PASS");
     end else begin
-      $display("LANE BENCH FAIL (%0d errors)", errors_found);
+      $display("%0d errors", errors_found);
+      $display("BENCH FAIL");
     end
     $finish;
   end

@@ -22,4 +22,4 @@ verilator --binary --timing -j 0 -Wno-fatal -Wno-lint -Wno-style \
 
 echo "lane bench: running"
 "$build/obj/Vlane_tb" | tee "$build/run.log"
-grep -q "LANE BENCH PASS" "$build/run.log"
+grep -qx "BENCH PASS" "$build/run.log" && ! grep -q "BENCH FAIL" "$build/run.log"
