@@ -14,3 +14,6 @@ TOOL_VERSIONS = gatesyn --version && laypnr -version && eqcheck --version && pop
 
 # Placed database check in both modes: LEVEL BUILD_DIR PLATFORM_DIR
 CHECK_PLACED = bash tools/check_placed.sh
+
+# Router's clock tree options for both levels: skew bound in ps for the port registers
+export CTS_ARGS = -max_skew 30
