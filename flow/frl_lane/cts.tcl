@@ -25,17 +25,29 @@ set_wire_rc -clock -layer M5
 clock_tree_synthesis -root_buf $clock_root -buf_list $clock_buffers {*}$cts_args
 set_propagated_clock [all_clocks]
 
-# hang each SRAM clock pin on the nearest leaf of the ungated register tree
+# give each SRAM a leaf of its own beside its clock pins
+# The two clock pins load a leaf with 50 fF at the top of the macro, so hung
+# on a register leaf they slowed its edges past the slew limit. A copy of the
+# nearest ungated leaf buffer, on the same parent net, keeps the macro
+# clocked with the registers that feed it.
+set srams {}
 foreach iterm $sram_clocks {
-  lassign [[$iterm getInst] getLocation] x y
+  set sram [$iterm getInst]
+  if {$sram ni $srams} {
+    lappend srams $sram
+  }
+}
+set middle [expr {([[$block getDieArea] xMin] + [[$block getDieArea] xMax]) / 2}]
+set halo [expr {round(($sram_halo + 0.5) * [$block getDbUnitsPerMicron])}]
+foreach sram $srams {
+  lassign [[$sram findITerm rclk] getAvgXY] found x y
   set best ""
   set distance 1e18
   foreach inst [$block getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]]} {
       continue
     }
-    set leaf [[$inst findITerm CLK] getNet]
-    set driver [$leaf getFirstOutput]
+    set driver [[[$inst findITerm CLK] getNet] getFirstOutput]
     if {$driver eq "NULL" || [string match ICG* [[[$driver getInst] getMaster] getName]]} {
       continue
     }
@@ -43,11 +55,21 @@ foreach iterm $sram_clocks {
     set here [expr {abs($fx - $x) + abs($fy - $y)}]
     if {$here < $distance} {
       set distance $here
-      set best $leaf
+      set best [$driver getInst]
     }
   }
-  $iterm connect $best
-  puts "cts: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$best getName]"
+  set name [string map {\\ "" \[ _ \] _ . _} [$sram getName]]_clock
+  set leaf [odb::dbInst_create $block [$best getMaster] ${name}_buffer]
+  set net [odb::dbNet_create $block ${name}_leaf]
+  $net setSigType CLOCK
+  [$leaf findITerm A] connect [[$best findITerm A] getNet]
+  [$leaf findITerm Y] connect $net
+  foreach term {rclk wclk} {
+    [$sram findITerm $term] connect $net
+  }
+  $leaf setLocation [expr {$x < $middle ? $x + $halo : $x - $halo}] $y
+  $leaf setPlacementStatus PLACED
+  puts "cts: [$sram getName] clocked by [$leaf getName] ([[$leaf getMaster] getName]) beside [$best getName]"
 }
 
 # read the budgets again against the built tree

@@ -74,8 +74,8 @@ set west_x [expr {0.048 * round(($middle - $sram_gap / 2.0 - $sram_width) / 0.04
 # west SRAM's pins have. On the tracks, the router reached them over the
 # macro's M4 supply pins and left about 300 shorts and spacing faults.
 set east_x [expr {0.048 * round(($middle + $sram_gap / 2.0) / 0.048) + 0.016}]
-place_macro -macro_name [[lindex $srams 0] getName] -location [list $west_x $sram_y] -orientation MY
-place_macro -macro_name [[lindex $srams 1] getName] -location [list $east_x $sram_y] -orientation R0
+place_macro -macro_name [[lindex $srams 0] getName] -location [list $west_x $sram_y] -orientation MY -exact
+place_macro -macro_name [[lindex $srams 1] getName] -location [list $east_x $sram_y] -orientation R0 -exact
 
 # keep cells out of a halo around each SRAM
 foreach sram $srams {

@@ -17,6 +17,8 @@ set tap_distance 25
 
 # power grid
 set strap_pitch 4.32
+set sram_strap_pitch  1.08
+set sram_strap_offset 0.844
 
 # routing: M7 and above stay free for the top
 set signal_layers M2-M6
