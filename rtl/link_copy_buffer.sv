@@ -41,7 +41,17 @@ module link_copy_buffer #(
   logic        lost_next;
   logic [1:0]  write_count;
   logic [3:0]  write_base;
-  logic [64:0] write_word [2];
+  logic        first_from_zero;
+  logic [64:0] header_word [2];
+
+  // Form the COPY header word of each stream slot
+  always_comb begin
+    for (int s = 0; s < 2; s++) begin
+      logic [31:0] fields;
+      fields = stream_data[96 - 64*s +: 32];
+      header_word[s] = {1'b1, TYPE_COPY, LINK, fields[31:28], fields[15:0], fields[27:16], 27'd0};
+    end
+  end
 
   always_comb begin
     write_pointer_next = write_pointer;
@@ -52,14 +62,13 @@ module link_copy_buffer #(
     lost_next = 1'b0;
     write_count = 2'd0;
     write_base = write_pointer[3:0];
-    write_word[0] = '0;
-    write_word[1] = '0;
+    first_from_zero = 1'b0;
 
     for (int s = 0; s < 2; s++) begin
-      logic [31:0] fields;
-      logic [12:0] total;
-      logic [4:0]  stored;
-      fields = stream_data[96 - 64*s +: 32];
+      logic [31:16] fields;
+      logic [12:0]  total;
+      logic [4:0]   stored;
+      fields = stream_data[112 - 64*s +: 16];
       total = {1'b0, fields[27:16]} + 13'd1;
       stored = commit_pointer_next - read_pointer;
       if (stream_valid[s] && stream_header[s]) begin
@@ -70,6 +79,9 @@ module link_copy_buffer #(
           write_count = kept_count;
           active_next = 1'b0;
           lost_next = 1'b1;
+          if (kept_count == 2'd0) begin
+            first_from_zero = 1'b0;
+          end
         end
 
         // Reserve room for the whole packet at its header
@@ -77,8 +89,8 @@ module link_copy_buffer #(
           if (total <= 13'd16 - {8'd0, stored}) begin
             if (write_count == 2'd0) begin
               write_base = write_pointer_next[3:0];
+              first_from_zero = s == 0;
             end
-            write_word[write_count[0]] = {1'b1, TYPE_COPY, LINK, fields[31:28], fields[15:0], fields[27:16], 27'd0};
             write_count = write_count + 2'd1;
             write_pointer_next = write_pointer_next + 5'd1;
             if (fields[27:16] == 12'd0) begin
@@ -97,8 +109,8 @@ module link_copy_buffer #(
       end else if (stream_valid[s] && active_next) begin
         if (write_count == 2'd0) begin
           write_base = write_pointer_next[3:0];
+          first_from_zero = s == 0;
         end
-        write_word[write_count[0]] = {1'b0, payload_data[64 - 64*s +: 64]};
         write_count = write_count + 2'd1;
         write_pointer_next = write_pointer_next + 5'd1;
         left_next = left_next - 12'd1;
@@ -118,27 +130,54 @@ module link_copy_buffer #(
     end
   end
 
-  // Write consecutive words into the even and odd banks. Reset clears the
-  // storage through the shared bank inputs, with every row enabled.
+  // Steer the words by stream slot 0's word alone, because a bank without a
+  // write ignores its input
   logic [64:0] even_input;
   logic [64:0] odd_input;
-  logic [2:0]  even_row;
-  logic [2:0]  odd_row;
-  logic        even_write;
-  logic        odd_write;
+  logic        first_write;
+  logic        second_write;
 
   always_comb begin
-    even_input = write_base[0] ? write_word[1] : write_word[0];
-    odd_input = write_base[0] ? write_word[0] : write_word[1];
-    even_row = write_base[3:1] + {2'd0, write_base[0]};
-    odd_row = write_base[3:1];
-    even_write = write_base[0] ? write_count == 2'd2 : write_count != 2'd0;
-    odd_write = write_base[0] ? write_count != 2'd0 : write_count == 2'd2;
+    logic [64:0] word [2];
+    for (int s = 0; s < 2; s++) begin
+      word[s] = stream_header[s] ? header_word[s] : {1'b0, payload_data[64 - 64*s +: 64]};
+    end
+    even_input = (first_from_zero && !write_base[0]) ? word[0] : word[1];
+    odd_input = (first_from_zero && write_base[0]) ? word[0] : word[1];
+    first_write = write_count != 2'd0;
+    second_write = write_count == 2'd2;
+  end
+
+  // Stage the writes for a cycle, to keep the late payload away from the
+  // rows. The drain reads a staged word in place of its row.
+  logic [64:0] staged_even;
+  logic [64:0] staged_odd;
+  logic [7:0]  staged_even_rows;
+  logic [7:0]  staged_odd_rows;
+
+  always_ff @(posedge clk_core) begin
     if (!rst_core_n) begin
-      even_input = '0;
-      odd_input = '0;
+      staged_even <= '0;
+      staged_odd <= '0;
+      staged_even_rows <= '0;
+      staged_odd_rows <= '0;
+    end else begin
+      staged_even <= even_input;
+      staged_odd <= odd_input;
+      for (int row = 0; row < 8; row++) begin
+        staged_even_rows[row] <= (first_write && write_base == 4'(2*row)) || (second_write && write_base == 4'(2*row - 1));
+        staged_odd_rows[row] <= (first_write && write_base == 4'(2*row + 1)) || (second_write && write_base == 4'(2*row));
+      end
     end
   end
+
+  // Write the even and odd banks. Reset clears the storage through the
+  // shared bank inputs, with every row enabled.
+  logic [64:0] even_data;
+  logic [64:0] odd_data;
+
+  assign even_data = rst_core_n ? staged_even : '0;
+  assign odd_data = rst_core_n ? staged_odd : '0;
 
   for (genvar row = 0; row < 8; row++) begin : g_row
     logic        even_clock;
@@ -148,34 +187,43 @@ module link_copy_buffer #(
 
     clock_gate u_even_gate (
       .clk         (clk_core),
-      .enable      (!rst_core_n || (even_write && even_row == 3'(row))),
+      .enable      (!rst_core_n || staged_even_rows[row]),
       .test_enable (scan_en),
       .gated_clock (even_clock)
     );
 
     clock_gate u_odd_gate (
       .clk         (clk_core),
-      .enable      (!rst_core_n || (odd_write && odd_row == 3'(row))),
+      .enable      (!rst_core_n || staged_odd_rows[row]),
       .test_enable (scan_en),
       .gated_clock (odd_clock)
     );
 
     always_ff @(posedge even_clock) begin
-      even_word <= even_input;
+      even_word <= even_data;
     end
 
     always_ff @(posedge odd_clock) begin
-      odd_word <= odd_input;
+      odd_word <= odd_data;
     end
 
-    assign even_bank[row] = even_word;
-    assign odd_bank[row] = odd_word;
+    assign even_bank[row] = staged_even_rows[row] ? staged_even : even_word;
+    assign odd_bank[row] = staged_odd_rows[row] ? staged_odd : odd_word;
   end
 
-  // Drain to the sideband
+  // Drain to the sideband through a one-hot copy of the read pointer
+  logic [15:0] read_select;
   logic [64:0] head;
 
-  assign head = read_pointer[0] ? odd_bank[read_pointer[3:1]] : even_bank[read_pointer[3:1]];
+  always_comb begin
+    head = '0;
+    for (int e = 0; e < 16; e++) begin
+      if (read_select[e]) begin
+        head = head | ((e % 2 == 1) ? odd_bank[e / 2] : even_bank[e / 2]);
+      end
+    end
+  end
+
   assign copy_valid = read_pointer != commit_pointer;
   assign copy_first = head[64];
   assign copy_data = head[63:0];
@@ -185,6 +233,7 @@ module link_copy_buffer #(
       write_pointer <= 5'd0;
       commit_pointer <= 5'd0;
       read_pointer <= 5'd0;
+      read_select <= 16'd1;
       active <= 1'b0;
       left <= 12'd0;
       copy_lost <= 1'b0;
@@ -193,6 +242,7 @@ module link_copy_buffer #(
       commit_pointer <= commit_pointer_next;
       if (copy_valid && copy_ready) begin
         read_pointer <= read_pointer + 5'd1;
+        read_select <= {read_select[14:0], read_select[15]};
       end
       active <= active_next;
       left <= left_next;

@@ -28,13 +28,14 @@ module link_deskew (
   localparam logic [1:0] KIND_CONTROL = 2'd2;
   localparam int         DEPTH        = 8;
 
-  // entry: bad, tag, kind, data
-  localparam int WIDTH = 23;
+  // entry: align, bad, tag, kind, data
+  localparam int WIDTH = 24;
 
   logic [WIDTH-1:0] oldest [4][2];
   logic [3:0]       count [4];
   logic [2:0]       write_pointer [4];
-  logic [2:0]       read_pointer [4];
+  logic [DEPTH-1:0] read_select [4];
+  logic [DEPTH-1:0] read_select_data [4];
   logic             locked;
 
   logic [WIDTH-1:0] incoming [4][2];
@@ -47,6 +48,7 @@ module link_deskew (
   logic             locked_mode;
   logic [1:0]       column_pops;
   logic             lock_now;
+  logic             align_column;
   logic             align_fail;
   logic             forced_fail;
 
@@ -55,11 +57,16 @@ module link_deskew (
     is_align = kind_code[16:15] == KIND_CONTROL && kind_code[14:0] == 15'd0;
   endfunction
 
-  // Unpack the lanes
+  // Unpack the lanes and mark SR and SSB on the way in, to keep the code
+  // compare out of the pop decision
   always_comb begin
     for (int k = 0; k < 4; k++) begin
-      incoming[k][0] = {dec_bad[2*k], dec_tag[8*k +: 4], dec_kind[4*k +: 2], dec_data[32*k +: 16]};
-      incoming[k][1] = {dec_bad[2*k+1], dec_tag[8*k+4 +: 4], dec_kind[4*k+2 +: 2], dec_data[32*k+16 +: 16]};
+      logic [17:0] first;
+      logic [17:0] second;
+      first = {dec_kind[4*k +: 2], dec_data[32*k +: 16]};
+      second = {dec_kind[4*k+2 +: 2], dec_data[32*k+16 +: 16]};
+      incoming[k][0] = {is_align(first[17:1]), dec_bad[2*k], dec_tag[8*k +: 4], first};
+      incoming[k][1] = {is_align(second[17:1]), dec_bad[2*k+1], dec_tag[8*k+4 +: 4], second};
       if (!dec_valid[2*k]) begin
         incoming_count[k] = 2'd0;
       end else if (dec_valid[2*k+1]) begin
@@ -114,7 +121,7 @@ module link_deskew (
     any_forced = 1'b0;
     forced_fail = 1'b0;
     for (int k = 0; k < 4; k++) begin
-      if (count[k] == 4'd0 || !is_align(oldest[k][0][17:1])) begin
+      if (count[k] == 4'd0 || !oldest[k][0][23]) begin
         all_align = 1'b0;
       end
       if (oldest[k][0][0] != oldest[0][0][0]) begin
@@ -127,13 +134,14 @@ module link_deskew (
       end
       if (count[k] >= 4'd7) begin
         any_forced = 1'b1;
-        if (is_align(oldest[k][0][17:1]) || is_align(oldest[k][1][17:1])) begin
+        if (oldest[k][0][23] || oldest[k][1][23]) begin
           forced_fail = 1'b1;
         end
       end
     end
-    lock_now = !any_forced && all_align && same_code && skew_ok;
-    align_fail = !any_forced && all_align && !(same_code && skew_ok);
+    align_column = !any_forced && all_align;
+    lock_now = align_column && same_code && skew_ok;
+    align_fail = align_column && !(same_code && skew_ok);
   end
 
   // Choose each lane's pops. Unlocked, discard arriving characters at once,
@@ -144,11 +152,11 @@ module link_deskew (
         pop[k] = column_pops;
       end else if (count[k] >= 4'd7) begin
         pop[k] = 2'd2;
-      end else if (lock_now || align_fail) begin
+      end else if (align_column) begin
         pop[k] = 2'd1;
-      end else if (avail[k] == 4'd0 || is_align(head[k][0][17:1])) begin
+      end else if (avail[k] == 4'd0 || head[k][0][23]) begin
         pop[k] = 2'd0;
-      end else if (avail[k] >= 4'd2 && !is_align(head[k][1][17:1])) begin
+      end else if (avail[k] >= 4'd2 && !head[k][1][23]) begin
         pop[k] = 2'd2;
       end else begin
         pop[k] = 2'd1;
@@ -168,8 +176,6 @@ module link_deskew (
     logic [1:0]       odd_row;
     logic             even_write;
     logic             odd_write;
-    logic [1:0]       read_row;
-    logic [1:0]       next_row;
 
     always_comb begin
       logic [2:0] pointer;
@@ -218,11 +224,39 @@ module link_deskew (
       assign odd_bank[row] = odd_entry;
     end
 
-    // Read the two oldest characters
-    assign read_row = read_pointer[k][2:1];
-    assign next_row = read_row + 2'd1;
-    assign oldest[k][0] = read_pointer[k][0] ? odd_bank[read_row] : even_bank[read_row];
-    assign oldest[k][1] = read_pointer[k][0] ? even_bank[next_row] : odd_bank[read_row];
+    // Read the two oldest characters. The lock and pop fields take their own
+    // copy of the select, because the data fields load the other one heavily.
+    always_comb begin
+      logic [WIDTH-1:0] entry [DEPTH];
+      for (int row = 0; row < DEPTH/2; row++) begin
+        entry[2*row] = even_bank[row];
+        entry[2*row+1] = odd_bank[row];
+      end
+      oldest[k][0] = '0;
+      oldest[k][1] = '0;
+      for (int e = 0; e < DEPTH; e++) begin
+        if (read_select[k][e]) begin
+          oldest[k][0][23:16] = oldest[k][0][23:16] | entry[e][23:16];
+          oldest[k][0][0] = oldest[k][0][0] | entry[e][0];
+          oldest[k][1][23:16] = oldest[k][1][23:16] | entry[(e+1)%DEPTH][23:16];
+        end
+        if (read_select_data[k][e]) begin
+          oldest[k][0][15:1] = oldest[k][0][15:1] | entry[e][15:1];
+          oldest[k][1][15:0] = oldest[k][1][15:0] | entry[(e+1)%DEPTH][15:0];
+        end
+      end
+    end
+  end
+
+  // Prepare the counts after one and two pops
+  logic [3:0]       count_one [4];
+  logic [3:0]       count_two [4];
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      count_one[k] = avail[k] - 4'd1;
+      count_two[k] = avail[k] - 4'd2;
+    end
   end
 
   // Move the pointers
@@ -231,13 +265,27 @@ module link_deskew (
       for (int k = 0; k < 4; k++) begin
         count[k] <= 4'd0;
         write_pointer[k] <= 3'd0;
-        read_pointer[k] <= 3'd0;
+        read_select[k] <= DEPTH'(1);
+        read_select_data[k] <= DEPTH'(1);
       end
     end else begin
       for (int k = 0; k < 4; k++) begin
-        count[k] <= avail[k] - {2'd0, pop[k]};
         write_pointer[k] <= write_pointer[k] + {1'b0, incoming_count[k]};
-        read_pointer[k] <= read_pointer[k] + {1'b0, pop[k]};
+        case (pop[k])
+          2'd0: begin
+            count[k] <= avail[k];
+          end
+          2'd1: begin
+            count[k] <= count_one[k];
+            read_select[k] <= {read_select[k][DEPTH-2:0], read_select[k][DEPTH-1]};
+            read_select_data[k] <= {read_select_data[k][DEPTH-2:0], read_select_data[k][DEPTH-1]};
+          end
+          default: begin
+            count[k] <= count_two[k];
+            read_select[k] <= {read_select[k][DEPTH-3:0], read_select[k][DEPTH-1:DEPTH-2]};
+            read_select_data[k] <= {read_select_data[k][DEPTH-3:0], read_select_data[k][DEPTH-1:DEPTH-2]};
+          end
+        endcase
       end
     end
   end

@@ -35,6 +35,11 @@ module link_replace (
   logic [3:0]        slot_loaded [2];
   logic [63:0]       slot_words [2][WORDS];
 
+  // Keep the words of both slots in place and swap the banks by a pointer,
+  // so that a late release never moves 512 bits
+  logic [63:0]       bank_words [2][WORDS];
+  logic              head_bank;
+
   // replacement in use, always slot 0
   logic              in_use;
   logic [2:0]        use_index;
@@ -53,6 +58,16 @@ module link_replace (
   logic              load_slot;
   logic              load_header;
   logic [3:0]        load_remaining;
+  logic              load_bank;
+  logic [3:0]        load_index;
+
+  // Map the banks to the slots
+  always_comb begin
+    for (int w = 0; w < WORDS; w++) begin
+      slot_words[0][w] = bank_words[head_bank][w];
+      slot_words[1][w] = bank_words[!head_bank][w];
+    end
+  end
 
   // Find the slot being loaded and its missing words. Pops follow from
   // registers alone, to keep the header decisions out of the queue's loop.
@@ -70,6 +85,16 @@ module link_replace (
     end
     load_header = !slot_valid[load_slot];
     load_remaining = slot_length[load_slot] - slot_loaded[load_slot];
+  end
+
+  // Find the bank that takes payload words. A slot is released only when
+  // whole, and then slot 1 is the one loading, so the bank follows from
+  // registers alone.
+  always_comb begin
+    logic second;
+    second = slot_full[0] || !slot_valid[0];
+    load_bank = head_bank ^ second;
+    load_index = slot_loaded[second];
   end
 
   // Pop a header alone, then up to two payload words a cycle
@@ -117,6 +142,9 @@ module link_replace (
   logic              dropped_next;
   logic              release_slot [2];
   logic              use_slot;
+  logic              early_use;
+  logic              early_slot;
+  logic              header_slot;
 
   always_comb begin
     logic       decided;
@@ -135,7 +163,9 @@ module link_replace (
     release_slot[0] = 1'b0;
     release_slot[1] = 1'b0;
     audio_valid = 2'd0;
-    audio_data = '0;
+    early_use = 1'b0;
+    early_slot = 1'b0;
+    header_slot = 1'b0;
     decided = 1'b0;
 
     // Decide for the audio header that waited a cycle
@@ -154,6 +184,8 @@ module link_replace (
         use_slot = verdict[1];
         use_index_next = 3'd0;
         use_left_next = 3'(slot_length[use_slot]);
+        early_use = 1'b1;
+        early_slot = verdict[1];
       end
     end
 
@@ -190,6 +222,7 @@ module link_replace (
                 use_slot = verdict[1];
                 use_index_next = 3'd0;
                 use_left_next = 3'(slot_length[use_slot]);
+                header_slot = verdict[1];
               end
             end
           end
@@ -198,7 +231,6 @@ module link_replace (
       // Replace the payload columns
       end else if (stream_valid[s] && in_use_next) begin
         audio_valid[s] = 1'b1;
-        audio_data[64 - 64*s +: 64] = slot_words[use_slot][use_index_next[1:0]];
         use_index_next = use_index_next + 3'd1;
         use_left_next = use_left_next - 3'd1;
         if (use_left_next == 3'd0) begin
@@ -223,52 +255,75 @@ module link_replace (
     end
   end
 
+  // Pick the replacement words. Each stream slot chooses among words at
+  // hand, so that a decision at a header in stream slot 0 steers only a
+  // two-way select into stream slot 1.
+  always_comb begin
+    logic [1:0]  index;
+    logic [63:0] first_word;
+    logic [63:0] second_word;
+    index = use_index[1:0];
+    first_word = early_use ? slot_words[early_slot][0] : slot_words[0][index];
+    if (stream_valid[0] && stream_header[0]) begin
+      second_word = slot_words[header_slot][0];
+    end else if (audio_valid[0]) begin
+      second_word = early_use ? slot_words[early_slot][1] : slot_words[0][index + 2'd1];
+    end else begin
+      second_word = first_word;
+    end
+    audio_data[127:64] = audio_valid[0] ? first_word : 64'd0;
+    audio_data[63:0] = audio_valid[1] ? second_word : 64'd0;
+  end
+
   logic              next_valid [2];
   logic [15:0]       next_number [2];
   logic [3:0]        next_length [2];
   logic [3:0]        next_loaded [2];
-  logic [63:0]       next_words [2][WORDS];
 
   // Move the slots up over released ones, then load the popped words
   always_comb begin
-    logic       target;
-    logic [3:0] index;
+    logic target;
     next_valid[1] = slot_valid[1] && !release_slot[1];
     next_number[1] = slot_number[1];
     next_length[1] = slot_length[1];
     next_loaded[1] = slot_loaded[1];
-    next_words[1] = slot_words[1];
     next_valid[0] = slot_valid[0];
     next_number[0] = slot_number[0];
     next_length[0] = slot_length[0];
     next_loaded[0] = slot_loaded[0];
-    next_words[0] = slot_words[0];
     target = load_slot;
     if (release_slot[0] || !slot_valid[0]) begin
       next_valid[0] = slot_valid[1] && !release_slot[1];
       next_number[0] = slot_number[1];
       next_length[0] = slot_length[1];
       next_loaded[0] = slot_loaded[1];
-      next_words[0] = slot_words[1];
       next_valid[1] = 1'b0;
       target = 1'b0;
     end
 
-    // Take a header, or store payload words and discard those beyond the fourth
-    index = next_loaded[target];
+    // Take a header, or count the payload words
     if (repl_pop != 2'd0 && load_header) begin
       next_valid[target] = repl_word0[64];
       next_number[target] = repl_word0[58:43];
       next_length[target] = repl_word0[42:39];
       next_loaded[target] = 4'd0;
     end else if (repl_pop != 2'd0) begin
-      if (index < 4'(WORDS)) begin
-        next_words[target][index[1:0]] = repl_word0[63:0];
+      next_loaded[target] = load_index + 4'(repl_pop);
+    end
+  end
+
+  // Store payload words and discard those beyond the fourth
+  logic [63:0]       next_words [2][WORDS];
+
+  always_comb begin
+    next_words = bank_words;
+    if (repl_pop != 2'd0 && !load_header) begin
+      if (load_index < 4'(WORDS)) begin
+        next_words[load_bank][load_index[1:0]] = repl_word0[63:0];
       end
-      if (repl_pop == 2'd2 && index < 4'(WORDS - 1)) begin
-        next_words[target][index[1:0] + 2'd1] = repl_word1[63:0];
+      if (repl_pop == 2'd2 && load_index < 4'(WORDS - 1)) begin
+        next_words[load_bank][load_index[1:0] + 2'd1] = repl_word1[63:0];
       end
-      next_loaded[target] = index + 4'(repl_pop);
     end
   end
 
@@ -280,9 +335,10 @@ module link_replace (
         slot_length[k] <= 4'd0;
         slot_loaded[k] <= 4'd0;
         for (int w = 0; w < WORDS; w++) begin
-          slot_words[k][w] <= 64'd0;
+          bank_words[k][w] <= 64'd0;
         end
       end
+      head_bank <= 1'b0;
     end else begin
       for (int k = 0; k < 2; k++) begin
         slot_valid[k] <= next_valid[k];
@@ -290,9 +346,10 @@ module link_replace (
         slot_length[k] <= next_length[k];
         slot_loaded[k] <= next_loaded[k];
         for (int w = 0; w < WORDS; w++) begin
-          slot_words[k][w] <= next_words[k][w];
+          bank_words[k][w] <= next_words[k][w];
         end
       end
+      head_bank <= head_bank ^ (release_slot[0] || !slot_valid[0]);
     end
   end
 
