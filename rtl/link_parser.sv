@@ -108,7 +108,14 @@ module link_parser (
         // Take a payload column into the stream
         if (same && kind == KIND_PAYLOAD && !hold_lock_next && !hold_bad_next) begin
           valid_next[slot] = 1'b1;
-          data_next[64 - 64*slot +: 64] = data;
+
+          // Write each half by a fixed select. Synthesis lost the write of
+          // a variable part-select here whenever the slot was not constant.
+          if (slot) begin
+            data_next[63:0] = data;
+          end else begin
+            data_next[127:64] = data;
+          end
           cut_next = 1'b0;
           if (c == 0) begin
             column_a_stream = 1'b1;
