@@ -43,3 +43,11 @@ set_input_delay {*}$sideband -max 4000 [get_ports {sb_in_valid sb_in_first sb_in
 set_input_delay {*}$sideband -min 0 [get_ports {sb_in_valid sb_in_first sb_in_data* sb_out_ready rst_sb_n}]
 set_output_delay {*}$sideband -max 4000 [get_ports {sb_in_ready sb_out_valid sb_out_first sb_out_data*}]
 set_output_delay {*}$sideband -min 0 [get_ports {sb_in_ready sb_out_valid sb_out_first sb_out_data*}]
+
+# Resets, steady while the tester shifts. test_mode bypasses the synchronizers, so neither their clear pins nor the synchronous resets carry shift data. Drop hold from both reset ports.
+set_false_path -hold -from [get_ports {rst_core_n rst_sb_n}]
+
+# Sideband FIFO crossings. scan_en holds every scan flop on its scan input, so a D pin fed from the other clock captures nothing in shift. Drop hold from the sideband side's flops into the core, so the chains keep their hold checks where they pass between the trees, which they do only from a lockup latch.
+set_false_path -hold -from [all_registers -clock clk_sb -edge_triggered] -to [get_clocks clk_core]
+# Drop hold into the sideband side's D pins, for the words and pointers sent from the core, and keep it on the scan inputs that the lockup latches feed
+set_false_path -hold -from [get_clocks clk_core] -to [get_pins -of_objects [all_registers -clock clk_sb] -filter "name == D"]

@@ -174,6 +174,10 @@ proc scan_clock_port {inst} {
 # a strip of the band, the clk_sb flops first, then runs through the four
 # chains of lane k's partition. A lockup latch on the launching clock stands
 # wherever a chain passes from one clock tree to another.
+# Each chain also starts and ends on a clk_core flop of its own beside its
+# scan pins on the south edge. The band and the partitions lie up to 300 um
+# from those pins, which the ports' 380 ps budget does not reach, and no
+# scan port then meets a clk_sb flop.
 proc scan_stitch_top {chains first_stages lanes {band 2.16}} {
   set block [ord::get_db_block]
   lassign [scan_flops $first_stages] flops follower
@@ -197,8 +201,8 @@ proc scan_stitch_top {chains first_stages lanes {band 2.16}} {
     dict set ports [lindex $element 0] [lindex $element 1]
   }
   for {set chain 0} {$chain < $chains} {incr chain} {
-    set order {}
-    set last ""
+    set order [list head clk_core]
+    set last clk_core
     foreach clock {clk_sb clk_core} {
       set group [expr {[dict exists $own $chain,$clock] ? [dict get $own $chain,$clock] : {}}]
       foreach inst [lindex $strips $chain] {
@@ -209,23 +213,23 @@ proc scan_stitch_top {chains first_stages lanes {band 2.16}} {
       if {![llength $group]} {
         continue
       }
-      if {$last ne ""} {
+      if {$last ne $clock} {
         lappend order lockup $last
       }
       lappend order {*}[scan_walk $group $follower $band]
       set last $clock
     }
-    if {$last ne ""} {
-      lappend order lockup $last
-    }
+    lappend order lockup $last
     lappend order block [dict get $lanes $chain]
+    lappend order tail clk_core
     scan_connect_chain $chain $order
   }
 }
 
 # Wire one chain from scan_in[chain] to scan_out[chain] through its items:
-# flop INST, lockup CLOCK_PORT (a latch on that clock) or block INST (the
-# four chains of a partition, one after the other)
+# flop INST, lockup CLOCK_PORT (a latch on that clock), block INST (the
+# four chains of a partition, one after the other), or head and tail
+# CLOCK_PORT (a flop on that clock beside the chain's scan_in or scan_out)
 proc scan_connect_chain {chain order} {
   set block [ord::get_db_block]
   set source [[$block findBTerm "scan_in\[$chain\]"] getNet]
@@ -247,6 +251,22 @@ proc scan_connect_chain {chain order} {
         }
         scan_drive [$latch findITerm D] $source
         set output [$latch findITerm Q]
+      }
+      head -
+      tail {
+        # take the chain on both the data and the scan input, so the flop shifts in either mode
+        set port [$block findBTerm [expr {$kind eq "head" ? "scan_in\[$chain\]" : "scan_out\[$chain\]"}]]
+        set end [odb::dbInst_create $block [[ord::get_db] findMaster SDFHx1_ASAP7_75t_R] scan_${kind}_${chain}]
+        [$end findITerm CLK] connect [[$block findBTerm $item] getNet]
+        [$end findITerm SE] connect [[$block findBTerm scan_en] getNet]
+        set pin [$port getBBox]
+        set core [$block getCoreArea]
+        $end setLocation [expr {min(max([$pin xMin], [$core xMin]), [$core xMax] - 2 * [$block getDbUnitsPerMicron])}] [expr {max([$pin yMin], [$core yMin])}]
+        $end setPlacementStatus PLACED
+        scan_drive [$end findITerm D] $source
+        scan_drive [$end findITerm SI] $source
+        set output [$end findITerm QN]
+        incr flops
       }
       block {
         foreach part {0 1 2 3} {

@@ -22,12 +22,24 @@ scan_stitch_top $scan_chains $first_stages $lanes
 scan_enable_tree
 
 # buffer the ports
+# Free scan_en and test_mode first. Both are held constant in the functional
+# constraints, so port buffering and repair would skip them, and they cross
+# the die from the south edge to every scan flop and the reset synchronizers.
+unset_case_analysis [get_ports {scan_en test_mode}]
 buffer_ports -inputs -outputs
 
 # place for timing from the first placement
 global_placement -timing_driven -incremental -density $place_density
 estimate_parasitics -placement
 repair_design
+
+# hold the test inputs again, as the functional constraints do
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+
+# repair setup on the placed wires
+# The lane buses of rows 1 to 3 cross up to three partitions to reach the
+# band, and only timing repair sizes their repeaters for the clock.
+repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -35,7 +35,7 @@ set place_density 0.75
 set clock_root    BUFx12f_ASAP7_75t_R
 set clock_buffers {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 set setup_margin  10
-set hold_margin   10
+set hold_margin   15
 
 # routing
 set layer_adjustment 0.25
