@@ -821,9 +821,10 @@ own insertion delay, so partition and band registers on the lane-to-top buses
 are clocked together. Both trees are built from BUFx4 to BUFx12f cells and
 bounded to 30 ps of skew, because the port registers must lie within 30 ps of
 the mean arrival. In the partition, the SRAM clock pins are taken off the
-clock net while the tree is built and then hung on the nearest leaf of the
-ungated register tree, so that the macros are clocked with the registers that
-feed them.
+clock net while the tree is built. Each SRAM then gets a leaf of its own, a
+copy of the nearest ungated leaf buffer on the same parent net, placed beside
+its clock pins, so that the macros are clocked with the registers that feed
+them and no register leaf carries the macros' 50 fF and long wire.
 
 ``clk_sb`` clocks only the sideband side of the two FIFOs. Crossings use
 Gray-coded FIFO pointers and two-flop synchronizers.
@@ -837,8 +838,10 @@ is counted at 3 mW.
 
 In the partition, rails on M1 and M2 follow the rows. Straps of 0.12 um on M5
 and 0.288 um on M6 run every 4.32 um in each direction. The M6 straps are the
-partition's supply pins. The SRAMs' M4 supply pins are joined to the M5
-straps that cross them.
+partition's supply pins. Each SRAM has M5 straps of its own at a 1.08 um
+pitch, seven pairs clear of both macro edges, joined to its M4 supply pins and
+to the M6 straps, and one more M5 pair stands 1.35 um inside the rows beside
+each SRAM's pin edge, where the SRAM's clock leaf draws its current.
 
 The top's band, strips and channels get the partition's rails and M5/M6
 straps. Over the whole die, M7 straps of 0.544 um run north to south with a
@@ -910,7 +913,10 @@ to south in bands of 2.16 um, east and west in turn, from ``scan_in[k]`` to
 ``scan_out[k]``. ``scan_en`` reaches the flops and the clock gates through a
 tree of BUFx4 leaves, at most 32 loads each, and BUFx8 trunks of at most ten.
 
-The top has eight chains. Chain k takes the edge and bus registers of lane k
+The top has eight chains. Each starts and ends on a ``clk_core`` flop of its
+own beside its scan pins on the south edge, because the band and the
+partitions lie up to 300 um from those pins, which the ports' 380 ps budget
+does not reach. Chain k then takes the edge and bus registers of lane k
 and one of eight strips of the band's flops, the ``clk_sb`` flops first and
 the ``clk_core`` flops after them, and then runs through the four chains of
 lane k's partition in turn before it ends at ``scan_out[k]``. A lockup latch

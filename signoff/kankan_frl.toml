@@ -71,3 +71,51 @@ name = ["*"]
 modes = ["shift"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
+
+# lockup latches between clock trees on the scan chains
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "a chain that passes from one clock tree to another holds its bit for half a cycle in a latch on the launching clock"
+
+# Each review finding has a run, and a deliberately broken copy of the
+# design that makes that run fail
+[[fault]]
+patch = "tests/faults/copy_small_buffer.patch"
+fails = "bench:test=copy"
+
+[[fault]]
+patch = "tests/faults/errors_root_count.patch"
+fails = "bench:test=errors"
+
+[[fault]]
+patch = "tests/faults/formats_ten_bits.patch"
+fails = "bench:test=formats"
+
+[[fault]]
+patch = "tests/faults/framing_any_control.patch"
+fails = "bench:test=framing"
+
+[[fault]]
+patch = "tests/faults/framing_dsc_overlay.patch"
+fails = "bench:test=framing"
+
+[[fault]]
+patch = "tests/faults/reset_core_fill.patch"
+fails = "bench:test=reset_core"
+
+[[fault]]
+patch = "tests/faults/reset_core_sideband.patch"
+fails = "bench:test=reset_core"
+
+[[fault]]
+patch = "tests/faults/reset_sb_core_side.patch"
+fails = "bench:test=reset_sb"
+
+[[fault]]
+patch = "tests/faults/skew_five.patch"
+fails = "bench:test=skew"
+
+[[fault]]
+patch = "tests/faults/windows_shared_queue.patch"
+fails = "bench:test=windows"
