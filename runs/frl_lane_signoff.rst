@@ -125,3 +125,70 @@ before         GDS      +23.3    0     +10.2  none       3     4,510 um2
 first fixes    GDS      +33.8    0     +8.7   none       0     4,519 um2
 final          GDS      +35.9    0     +9.0   none       0     4,527 um2
 ============== ======== ======== ===== ====== ========== ===== ==========
+
+Final run on the committed tree
+-------------------------------
+
+Run lane-4 rebuilt the partition from a clean copy of commit 5b2a05f with
+``make finish-frl_lane`` and ran ``signoff run signoff/frl_lane.toml
+--record``. The lane's own bench now runs beside the top's bench for coverage
+and mutants, which caught 26 or more of 30 in both draws. The run took 36
+minutes and its verdict lines were::
+
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 30 s
+    PASS  grid         7 of 7 items passed, 38 s
+    PASS  size         2 of 2 items passed, 48 s
+    PASS  macros       7 of 7 items passed, 48 s
+    PASS  structure    6 of 6 items passed, 52 s
+    PASS  design       14 of 14 items passed, 73 s
+    PASS  crossings    2 of 2 items passed, 171 s
+    PASS  lvs          7 of 7 items passed, 349 s
+    PASS  electrical   13 of 13 items passed, 387 s
+    PASS  parasitics   3 of 3 items passed, 389 s
+    PASS  corners      11 of 11 items passed, 391 s
+    PASS  slack        36 of 36 items passed, 391 s
+    PASS  routing      6 of 6 items passed, 800 s
+    PASS  bench        14 of 14 items passed, 895 s
+    PASS  equiv        6 of 6 items passed, 999 s
+    PASS  coverage     3 of 3 items passed, 1378 s
+    PASS  gatesim      22 of 22 items passed, 1562 s
+    PASS  drc          3 of 3 items passed, 1667 s
+    PASS  exceptions   3 of 3 items passed, 1747 s
+    PASS  constrained  19 of 19 items passed, 1748 s
+    PASS  clocks       10 of 10 items passed, 1748 s
+    PASS  sdc          20 of 20 items passed, 1749 s
+    PASS  mutants      2 of 2 items passed, 1835 s
+    PASS  rtl          7 of 7 items passed, 1854 s
+    PASS  power        3 of 3 items passed, 2080 s
+    PASS  ir           2 of 2 items passed, 2149 s
+    N/A   levels       no macro is a hardened block with a gds a
+    PASS  goals        2 of 2 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       15 figures were written to runs/signoff.c
+    SIGNOFF PASS frl_lane: 28 passed; not applicable: frozen, an
+
+================================= ===========
+Figure                            lane-4
+================================= ===========
+setup slack, func, SS             +35.9 ps
+hold slack, func and shift, FF    +9.0 ps
+setup slack, shift, SS            +5.64 ns
+clock skew / port-register skew   11.9 / 6.5 ps
+clock latency                     191 ps
+clock-pin slew at TT              27.4 ps
+static IR drop (worst rail)       0.293%
+power (workload, TT)              28.5 mW
+utilization (cells, taps, macros) 56.5%
+die                               150.66 x 66.42 um
+logic cells after synthesis       27,389
+================================= ===========
+
+Five mutants still survive (a clock gate's test enable, the error table's
+late and append matches for single entries, the encoder's state reset and
+one table allocation), and need better tests. SRAM timing, power and IR rest
+on the macro's typical-only view and are estimates. DRC ran on 36 of the
+die's 112 windows, as the command does for a die of this size.

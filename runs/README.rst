@@ -1,0 +1,124 @@
+Runs
+====
+
+Each row is a run that decided something. Timing is setup at the slow corner
+(SS, 0.63 V, 100 C) in the functional mode with 5% derates and the clock
+uncertainty, and hold at the fast corner. Figures of the top that pass through
+a partition, and every figure that touches an SRAM, rest on the SRAM's typical
+timing view and are estimates. Records of the runs are in this folder, and
+``signoff.csv`` holds the figures of the last whole sign-off run of the
+partition, recorded by the sign-off command.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Tree
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - synth-1
+     - both
+     - working tree of 16:38, before the lane and link were committed
+     - synthesis
+     - +4 / -330 (estimate)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 4,495 / 10,399
+     - synthesis.rst
+   * - lane-1
+     - frl_lane
+     - working tree of 17:42 (lane RTL of commit 894c1f5)
+     - global placement
+     - -31.1
+     - -127
+     - n/a
+     - none
+     - n/a
+     - about 4,400
+     - synthesis.rst
+   * - lane-2
+     - frl_lane
+     - working tree of 17:35
+     - GDS, partial sign-off
+     - +23.3
+     - 0
+     - +10.2
+     - none
+     - 1 short
+     - 4,503
+     - frl_lane_signoff.rst
+   * - lane-3
+     - frl_lane
+     - working tree of 19:10 (lane RTL of commit 5b2a05f)
+     - GDS, whole sign-off
+     - +35.9
+     - 0
+     - +9.0
+     - none
+     - 0
+     - 4,527
+     - frl_lane_signoff.rst
+   * - lane-4
+     - frl_lane
+     - commit 5b2a05f
+     - GDS, whole sign-off, SIGNOFF PASS
+     - +35.9
+     - 0
+     - +9.0
+     - none
+     - 0
+     - 4,527
+     - signoff.csv
+   * - top-2
+     - kankan_frl
+     - working tree, RTL of 18:40
+     - GDS
+     - -11.6
+     - -45.8
+     - -1.6
+     - none
+     - 0
+     - about 15,700
+     - kankan_frl_place.rst
+   * - top-3
+     - kankan_frl
+     - working tree, RTL of 18:59
+     - GDS, partial sign-off
+     - +0.2 (sign-off +7.9)
+     - 0
+     - -2.9 (sign-off -1.8)
+     - none
+     - 0
+     - about 15,200
+     - kankan_frl_place.rst
+   * - top-4
+     - kankan_frl
+     - working tree, RTL of 19:45
+     - GDS
+     - -30.2
+     - -197.9
+     - +11.4
+     - none
+     - 0
+     - about 15,900
+     - kankan_frl_place.rst
+   * - top-5
+     - kankan_frl
+     - working tree, RTL of 19:51 (between commits 65ce3a1 and 83d4cb1)
+     - GDS, partial sign-off
+     - +9.8 (reports +13.2)
+     - 0
+     - +11.7 (reports +8.6)
+     - none
+     - 0
+     - about 16,000
+     - kankan_frl_place.rst
