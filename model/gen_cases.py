@@ -58,7 +58,9 @@ Main shows a 32-unit window at pixels 16 to 47, zone-2 at pixels 200 to 231 of
 260-pixel RGB 8-bit lines, so their OSD words are needed at different times.
 Every line of both windows has an OSD run, every audio packet a replacement.
 One zone-2 replacement has three words for a four-column packet, so it is
-dropped and counted and its packet passes unchanged.
+dropped and counted and its packet passes unchanged. Main numbers its audio
+packets from 65531 up through 65535 and on from 0, and zone-2 from 1019 up
+past 1023, so the high bits of the packet numbers matter and the numbers wrap.
 """)
     rng = run.rng
     main = run.link([0, 1, 3, 2], Delivery(rng))
@@ -75,7 +77,8 @@ dropped and counted and its packet passes unchanged.
                 packets.append(gap(rng, 40))
             packet = video(rng, line, 0, 260)
             lines[link].append(packet)
-            sound = audio(rng, 100 + line)
+            base = 65530 if link == MAIN else 1018
+            sound = audio(rng, (base + line) % 65536)
             audios[link].append(sound)
             packets += [packet, sound, gap(rng, 28)]
         fill_blocks(source, packets)
@@ -476,15 +479,19 @@ values.
 
 def run_framing():
     run = Run("framing", 808, """
-Framing and packet damage. On main, lane 2 receives a GAP in place of a data
-character inside a codeword: that codeword passes unchanged, lane 2 stays
-unframed (its later codewords keep their errors) through the next SSB and
-is framed again by the following SR, while the link unlocks and is counted.
+Framing and packet damage. On main, lanes 0 and 2 receive a GAP in place of a
+data character inside the same codeword, the eighth of each lane, so the last
+entry of each lane's error table takes the framing error. That codeword passes
+unchanged, and both lanes stay unframed (their later codewords keep their
+errors) through the next SSB and are framed again by the following SR, while
+the link unlocks and is counted.
 A DSC packet inside the overlay window with an OSD run queued for its line
 passes untouched, and the following video packet of the same line takes the
 run. Reserved packet types pass untouched. On zone-2 an audio header sits in a
 codeword that is uncorrectable on lane 1, so no lane is spliced until the next
-SSB, and its queued replacement is dropped at the next audio packet.
+SSB, and its queued replacement is dropped at the next audio packet. Later a
+GAP inside a zone-2 codeword on lane 1 (lane 5 of the top) is counted, and
+that counter is read, cleared and read again.
 """)
     rng = run.rng
     main = run.link([0, 1, 2, 1], Delivery(rng))
@@ -499,6 +506,7 @@ SSB, and its queued replacement is dropped at the next audio packet.
     main.errors(1, block[2], 3)
     block = main.block(m.SSB, 3, [gap(rng, 100)])
     main.gap_inside(2, block[1], 40)
+    main.gap_inside(0, block[1], 52)
     main.errors(2, block[1], 2)
     main.errors(0, block[1], 2)
     main.errors(2, block[2], 3)
@@ -517,7 +525,8 @@ SSB, and its queued replacement is dropped at the next audio packet.
     zone.errors(0, block[1], 4)
     following = audio(rng, 51)
     zone.block(m.SSB, 3, [gap(rng, 60), following, gap(rng, 20)])
-    zone.block(m.SSB, 2, [gap(rng, 50)])
+    block = zone.block(m.SSB, 2, [gap(rng, 50)])
+    zone.gap_inside(1, block[0], 30)
     zone.tail(2)
     run.place()
 
@@ -530,8 +539,14 @@ SSB, and its queued replacement is dropped at the next audio packet.
     for sound in (damaged, following):
         run.replace(220, ZONE, sound.number, [rng.getrandbits(64) for _ in range(4)],
                     need=run.packet_time(sound))
-    read_all(run, run.stream_end + m.PARSE_DELAY + 60, lanes=(1, 2, 5),
-             lane_names=("framing", "corrected", "uncorrectable"))
+    end = run.stream_end + m.PARSE_DELAY + 60
+    read_all(run, end, lane_names=("framing", "corrected", "uncorrectable", "late"))
+
+    # Clear lane 5's framing errors and read again
+    framing = m.lane_counter(5, "framing")
+    run.write(end + 1, framing, 0)
+    run.read(end + 1, framing)
+    run.read(end + 1, m.lane_counter(5, "corrected"))
     return run
 
 
@@ -606,8 +621,12 @@ def run_config():
 Registers and counters. Every link register of both links is written and
 read back, unmapped addresses read zero and ignore writes, counters are read,
 cleared by a write and read again, and a stray continuation word is counted
-in sb_bad_words. A WIN_X write arrives well after a frame start: the lines of
-that frame keep the old window and the next frame start loads the new one.
+in sb_bad_words. Lane counters are read twice in a row and keep their
+values, and a counter next to a cleared one keeps its value. Zone-2 lane 2
+(lane 6 of the top) has one uncorrectable codeword, so its counter is read
+twice, cleared and read again. WIN_X and palette writes arrive well after a
+frame start: the lines of that frame keep the old window and colours and the
+next frame start loads the new ones.
 """)
     rng = run.rng
     main = run.link([0, 1, 0, 1], Delivery(rng))
@@ -627,7 +646,9 @@ that frame keep the old window and the next frame start loads the new one.
     main.errors(1, blocks[0][1], 3, violations=1)
     main.errors(2, blocks[1][0], 2)
     main.tail(2)
-    zone.block(m.SSB, 4, [gap(rng, 100), video(rng, 0, 0, 8, frame_start=True), gap(rng, 100)])
+    block = zone.block(m.SSB, 4, [gap(rng, 100), video(rng, 0, 0, 8, frame_start=True),
+                                  gap(rng, 100)])
+    zone.uncorrectable(2, block[3])
     zone.tail(2)
     run.place()
 
@@ -658,6 +679,8 @@ that frame keep the old window and the next frame start loads the new one.
     first_frame = [p for p in main.packets if p.kind == "video" and p.header >> 16 & 1][1]
     moved = run.packet_time(first_frame) + 200
     run.write(moved, m.LINK_BASES[MAIN] + 1, 40 | (55 << 16))
+    for entry in range(6):
+        run.write(moved, m.LINK_BASES[MAIN] + 0x10 + entry, rng.getrandbits(36))
     for packet in lines:
         frame = 2 if packet in lines[:3] else 3
         for x0 in (8, 40):
@@ -680,6 +703,22 @@ that frame keep the old window and the next frame start loads the new one.
     run.read(end + 2, m.SB_BAD_ADDRESS)
     read_all(run, end + 2, lane_names=("violation", "corrected"), link_names=("frames",
                                                                           "osd_late"))
+
+    # Read a lane counter twice, clear its neighbour and read both
+    corrected = m.lane_counter(1, "corrected")
+    violation = m.lane_counter(1, "violation")
+    run.read(end + 3, corrected)
+    run.read(end + 3, corrected)
+    run.write(end + 3, violation, 0)
+    run.read(end + 3, corrected)
+    run.read(end + 3, violation)
+
+    # Read lane 6's uncorrectable codewords twice, clear and read again
+    uncorrectable = m.lane_counter(6, "uncorrectable")
+    run.read(end + 4, uncorrectable)
+    run.read(end + 4, uncorrectable)
+    run.write(end + 4, uncorrectable, 0)
+    run.read(end + 4, uncorrectable)
     return run
 
 
