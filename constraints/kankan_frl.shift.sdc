@@ -35,16 +35,17 @@ set_output_delay {*}$core -max 4000 [get_ports scan_out*]
 set_output_delay {*}$core -min 0 [get_ports scan_out*]
 
 # Functional ports and resets, held by the tester
-set_input_delay {*}$core -max 4000 [get_ports {rx_* rst_core_n}]
-set_input_delay {*}$core -min 0 [get_ports {rx_* rst_core_n}]
+set_input_delay {*}$core -max 4000 [get_ports rx_*]
+set_input_delay {*}$core -min 0 [get_ports rx_*]
 set_output_delay {*}$core -max 4000 [get_ports tx_*]
 set_output_delay {*}$core -min 0 [get_ports tx_*]
-set_input_delay {*}$sideband -max 4000 [get_ports {sb_in_valid sb_in_first sb_in_data* sb_out_ready rst_sb_n}]
-set_input_delay {*}$sideband -min 0 [get_ports {sb_in_valid sb_in_first sb_in_data* sb_out_ready rst_sb_n}]
+set_input_delay {*}$sideband -max 4000 [get_ports {sb_in_valid sb_in_first sb_in_data* sb_out_ready}]
+set_input_delay {*}$sideband -min 0 [get_ports {sb_in_valid sb_in_first sb_in_data* sb_out_ready}]
 set_output_delay {*}$sideband -max 4000 [get_ports {sb_in_ready sb_out_valid sb_out_first sb_out_data*}]
 set_output_delay {*}$sideband -min 0 [get_ports {sb_in_ready sb_out_valid sb_out_first sb_out_data*}]
 
-# Resets, steady while the tester shifts. test_mode bypasses the synchronizers, so neither their clear pins nor the synchronous resets carry shift data. Drop hold from both reset ports.
+# Resets, steady while the tester shifts. test_mode bypasses the synchronizers, so neither their clear pins nor the synchronous resets carry shift data. Time them as asynchronous inputs, bounded to one shift period, with hold dropped.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports {rst_core_n rst_sb_n}]
 set_false_path -hold -from [get_ports {rst_core_n rst_sb_n}]
 
 # Sideband FIFO crossings. scan_en holds every scan flop on its scan input, so a D pin fed from the other clock captures nothing in shift. Drop hold from the sideband side's flops into the core, so the chains keep their hold checks where they pass between the trees, which they do only from a lockup latch.
