@@ -82,40 +82,40 @@ reason = "a chain that passes from one clock tree to another holds its bit for h
 # design that makes that run fail
 [[fault]]
 patch = "tests/faults/copy_small_buffer.patch"
-fails = "bench:test=copy"
+fails = "bench:run/test=copy"
 
 [[fault]]
 patch = "tests/faults/errors_root_count.patch"
-fails = "bench:test=errors"
+fails = "bench:run/test=errors"
 
 [[fault]]
 patch = "tests/faults/formats_ten_bits.patch"
-fails = "bench:test=formats"
+fails = "bench:run/test=formats"
 
 [[fault]]
 patch = "tests/faults/framing_any_control.patch"
-fails = "bench:test=framing"
+fails = "bench:run/test=framing"
 
 [[fault]]
 patch = "tests/faults/framing_dsc_overlay.patch"
-fails = "bench:test=framing"
+fails = "bench:run/test=framing"
 
 [[fault]]
 patch = "tests/faults/reset_core_fill.patch"
-fails = "bench:test=reset_core"
+fails = "bench:run/test=reset_core"
 
 [[fault]]
 patch = "tests/faults/reset_core_sideband.patch"
-fails = "bench:test=reset_core"
+fails = "bench:run/test=reset_core"
 
 [[fault]]
 patch = "tests/faults/reset_sb_core_side.patch"
-fails = "bench:test=reset_sb"
+fails = "bench:run/test=reset_sb"
 
 [[fault]]
 patch = "tests/faults/skew_five.patch"
-fails = "bench:test=skew"
+fails = "bench:run/test=skew"
 
 [[fault]]
 patch = "tests/faults/windows_shared_queue.patch"
-fails = "bench:test=windows"
+fails = "bench:run/test=windows"
