@@ -12,6 +12,9 @@ EQUIV = bash tools/equiv.sh
 # Versions for the run records
 TOOL_VERSIONS = gatesyn --version && laypnr -version && eqcheck --version && poppy --version
 
+# Four-state simulation of a bench: FILE_LIST TOP SEED BUILD_DIR
+FOUR_STATE = bash tools/four_state.sh
+
 # Placed database check in both modes: LEVEL BUILD_DIR PLATFORM_DIR
 CHECK_PLACED = bash tools/check_placed.sh
 
