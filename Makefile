@@ -158,11 +158,40 @@ signoff-frl_lane: $(BUILD)/frl_lane/finish.odb
 	signoff run signoff/frl_lane.toml
 signoff-kankan_frl: $(BUILD)/kankan_frl/finish.odb power-sources
 	signoff run signoff/kankan_frl.toml
-signoff: signoff-frl_lane
-	$(MAKE) signoff-kankan_frl
+signoff:
+	status=0; \
+	$(MAKE) --no-print-directory signoff-frl_lane || status=1; \
+	$(MAKE) --no-print-directory signoff-kankan_frl || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
+
+# The project's own sign-off checks, each run even after another fails, with a log each in build/own
+OWN_CHECKS := four-state four-state-netlist
+OWN := $(BUILD)/own
+.PHONY: own-checks $(OWN_CHECKS)
+own-checks:
+	@mkdir -p $(OWN)
+	@: > $(OWN)/summary.txt; failed=0; \
+	for check in $(OWN_CHECKS); do \
+		echo "own: $$check, log in $(OWN)/$$check.log"; \
+		if $(MAKE) --no-print-directory $$check > $(OWN)/$$check.log 2>&1; then \
+			echo "PASS  $$check" >> $(OWN)/summary.txt; \
+		else \
+			echo "FAIL  $$check" >> $(OWN)/summary.txt; failed=$$((failed + 1)); \
+		fi; \
+	done; \
+	cat $(OWN)/summary.txt; \
+	test $$failed -eq 0
+
+# Four-state run after reset, its bad case first, then on the routed netlists
+four-state:
+	python3 scripts/four_state.py --self-test --simulator "$(FOUR_STATE)" --build $(BUILD)/four_state
+four-state-netlist: $(BUILD)/frl_lane/finish.odb $(BUILD)/kankan_frl/finish.odb
+	python3 scripts/four_state.py --netlist --simulator "$(FOUR_STATE)" --build $(BUILD)/four_state \
+		--top-netlist $(BUILD)/kankan_frl/finish.v --partition-netlist $(BUILD)/frl_lane/finish.v
 
 # Landing checks, each run even after another fails; the bench runs beside the flow
-CI_CHECKS := ci-place ci-equiv ci-early ci-floorplan ci-netlists
+CI_CHECKS := ci-place ci-equiv ci-early ci-floorplan ci-netlists ci-four-state
 .PHONY: ci-bench $(CI_CHECKS)
 ci:
 	@mkdir -p $(BUILD)
@@ -189,6 +218,7 @@ ci-equiv: equiv-frl_lane
 ci-early: early-frl_lane early-kankan_frl
 ci-floorplan: $(BUILD)/frl_lane/place.odb
 	python3 scripts/check_floorplan.py
+ci-four-state: four-state
 ci-netlists: synth
 	$(MAKE) --no-print-directory memory-check memory-check-selftest vt-check
 
