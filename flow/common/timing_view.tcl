@@ -21,12 +21,9 @@ read_db $build_dir/$stage.odb
 if {$stage ne "place"} {
   set ::clock_tree_built 1
 }
+set ::timing_view 1
 read_sdc $sdc_func
 source $platform_dir/setRC.tcl
-
-# drop the drivers of the constraints, which the top brings itself
-# The model would otherwise count the clock port's driving cell into every arc.
-set_drive 0 [all_inputs]
 if {$stage ne "place"} {
   set_propagated_clock [all_clocks]
 }
@@ -39,3 +36,4 @@ if {[file exists $build_dir/$stage.spef]} {
 
 write_timing_model -library_name ${level}_$corner $build_dir/${level}_$corner.lib
 puts "view: wrote $build_dir/${level}_$corner.lib"
+
