@@ -39,6 +39,9 @@ for cell in output.each_cell():
     if cell.is_empty() and cell.name != design and not re.match(r"fake", cell.name):  # noqa: F821
         print(f"stream: cell {cell.name} has no layout")
         errors += 1
-output.write(gds_file)  # noqa: F821
+# leave the time stamps out, so that an unchanged layout streams to the same file
+options = pya.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+output.write(gds_file, options)  # noqa: F821
 print(f"stream: wrote {gds_file} with {errors} cells missing")  # noqa: F821
 sys.exit(1 if errors else 0)
