@@ -87,7 +87,7 @@ eco-$(1): $(BUILD)/$(1)/eco.odb
 
 $(BUILD)/$(1)/floorplan.stamp: FORCE $(BUILD)/$(1)/synth.v $(VIEWS_$(1))
 	$$(call stamp,$(BUILD)/$(1)/synth.v constraints/$(1).func.sdc constraints/$(1).shift.sdc \
-		$(filter-out flow/common/eco.tcl,$(wildcard flow/common/*.tcl)) $(wildcard flow/$(1)/setup.tcl) flow/$(1)/floorplan.tcl $$(ROUTER_INPUTS_$(1)),floorplan)
+		$(filter-out flow/common/eco.tcl,$(wildcard flow/common/*.tcl flow/common/*.py)) $(wildcard flow/$(1)/setup.tcl) flow/$(1)/floorplan.tcl $$(ROUTER_INPUTS_$(1)),floorplan)
 
 $(BUILD)/$(1)/floorplan.odb: $(BUILD)/$(1)/floorplan.stamp $(BUILD)/$(1)/synth.v
 	$$(call route_stage,$(1),floorplan)
@@ -106,7 +106,7 @@ endef
 # Stage after stage on the database of the one before
 define stage_rules
 $(BUILD)/$(1)/$(3).stamp: FORCE $(BUILD)/$(1)/$(2).odb
-	$$(call stamp,$(BUILD)/$(1)/$(2).odb $(filter-out flow/common/eco.tcl,$(wildcard flow/common/*.tcl)) $(wildcard flow/$(1)/setup.tcl) flow/$(1)/$(3).tcl $(if $(filter eco,$(3)),flow/common/eco.tcl) \
+	$$(call stamp,$(BUILD)/$(1)/$(2).odb $(filter-out flow/common/eco.tcl,$(wildcard flow/common/*.tcl flow/common/*.py)) $(wildcard flow/$(1)/setup.tcl) flow/$(1)/$(3).tcl $(if $(filter eco,$(3)),flow/common/eco.tcl) \
 		constraints/$(1).func.sdc constraints/$(1).shift.sdc $$(ROUTER_INPUTS_$(1)),$(3))
 
 $(BUILD)/$(1)/$(3).odb: $(BUILD)/$(1)/$(3).stamp $(BUILD)/$(1)/$(2).odb
@@ -166,7 +166,7 @@ signoff:
 	exit $$status
 
 # The project's own sign-off checks, each run even after another fails, with a log each in build/own
-OWN_CHECKS := four-state four-state-netlist
+OWN_CHECKS := four-state four-state-netlist flat-timing-selftest flat-timing port-register-skew scan-shift
 OWN := $(BUILD)/own
 .PHONY: own-checks $(OWN_CHECKS)
 own-checks:
@@ -182,6 +182,61 @@ own-checks:
 	done; \
 	cat $(OWN)/summary.txt; \
 	test $$failed -eq 0
+
+# Flat timing of the top, and of the partition alone beside it, in both modes at both corners,
+# with the clock arrival at the port registers of both levels in the functional mode
+FLAT_TIMING := $(BUILD)/flat_timing
+FLAT_SESSIONS := $(foreach level,kankan_frl frl_lane,$(foreach mode,func shift,$(foreach corner,SS FF,$(level).$(mode).$(corner))))
+session_part = $(word $(1),$(subst ., ,$(2)))
+.PHONY: flat-timing flat-timing-sessions flat-timing-selftest port-register-skew scan-shift
+flat-timing:
+	rm -rf $(FLAT_TIMING)/*.*.*
+	-$(MAKE) --no-print-directory -j 4 -k flat-timing-sessions
+	python3 scripts/timing_summary.py $(FLAT_TIMING) --only timing
+
+# Judge the port registers' clock arrival in the sessions of the last flat-timing run
+port-register-skew:
+	python3 scripts/timing_summary.py $(FLAT_TIMING) --only arrival
+flat-timing-sessions: $(addprefix flat-timing-,$(FLAT_SESSIONS))
+flat-timing-%:
+	@mkdir -p $(FLAT_TIMING)
+	@echo "flat_timing: $*, log in $(FLAT_TIMING)/$*.log"
+	LEVEL=$(call session_part,1,$*) MODE=$(call session_part,2,$*) CORNER=$(call session_part,3,$*) \
+	SIGNOFF_DIR=$(BUILD)/signoff REPORT_DIR=$(FLAT_TIMING)/$* THREADS=1 PLATFORM_DIR=$(PLATFORM_DIR) \
+		$(ROUTER) scripts/flat_timing.tcl > $(FLAT_TIMING)/$*.log 2>&1
+
+# Show that flat timing fails on a short clock, and on heavy wires in every partition copy
+FLAT_SELFTEST := $(FLAT_TIMING)/selftest
+flat-timing-selftest:
+	@mkdir -p $(FLAT_SELFTEST)
+	sed 's/^\*C_UNIT 1 PF/*C_UNIT 3 PF/' $(BUILD)/signoff/frl_lane/parasitics/SS.spef > $(FLAT_SELFTEST)/heavy.spef
+	grep -q '^\*C_UNIT 3 PF' $(FLAT_SELFTEST)/heavy.spef
+	-LEVEL=frl_lane MODE=func CORNER=SS SDC=tests/cases/timing_bad/frl_lane.func.sdc SIGNOFF_DIR=$(BUILD)/signoff \
+	REPORT_DIR=$(FLAT_SELFTEST)/short_clock PLATFORM_DIR=$(PLATFORM_DIR) \
+		$(ROUTER) scripts/flat_timing.tcl > $(FLAT_SELFTEST)/short_clock.log 2>&1
+	-LEVEL=kankan_frl MODE=func CORNER=SS PARTITION_SPEF=$(FLAT_SELFTEST)/heavy.spef SIGNOFF_DIR=$(BUILD)/signoff \
+	REPORT_DIR=$(FLAT_SELFTEST)/heavy_wires PLATFORM_DIR=$(PLATFORM_DIR) \
+		$(ROUTER) scripts/flat_timing.tcl > $(FLAT_SELFTEST)/heavy_wires.log 2>&1
+	-ARRIVAL_LIMIT=1 LEVEL=frl_lane MODE=func CORNER=SS SIGNOFF_DIR=$(BUILD)/signoff \
+	REPORT_DIR=$(FLAT_SELFTEST)/tight_arrival PLATFORM_DIR=$(PLATFORM_DIR) \
+		$(ROUTER) scripts/flat_timing.tcl > $(FLAT_SELFTEST)/tight_arrival.log 2>&1
+	@status=0; \
+	for case in short_clock:'setup slack' heavy_wires:'setup slack' tight_arrival:'[0-9]* clk_core port registers lie over'; do \
+		name=$${case%%:*}; pattern=$${case#*:}; \
+		if grep -q "^flat_timing: MISS $$pattern" $(FLAT_SELFTEST)/$$name.log && grep -q '^flat_timing: FAIL' $(FLAT_SELFTEST)/$$name.log; then \
+			echo "flat-timing-selftest: $$name caught: $$(grep -m1 '^flat_timing: MISS' $(FLAT_SELFTEST)/$$name.log | cut -c1-160)"; \
+		else \
+			echo "flat-timing-selftest: FAIL, $$name went unseen, see $(FLAT_SELFTEST)/$$name.log"; status=1; \
+		fi; \
+	done; \
+	exit $$status
+
+# Shift patterns through every scan chain of both routed levels, after the self-test
+scan-shift:
+	python3 scripts/scan_shift.py --self-test --build $(BUILD)/scan/selftest
+	python3 scripts/scan_shift.py frl_lane --netlist $(BUILD)/signoff/frl_lane/layout/final.v --build $(BUILD)/scan/frl_lane
+	python3 scripts/scan_shift.py kankan_frl --netlist $(BUILD)/signoff/kankan_frl/layout/final.v \
+		--partition-netlist $(BUILD)/signoff/frl_lane/layout/final.v --build $(BUILD)/scan/kankan_frl
 
 # Four-state run after reset, its bad case first, then on the routed netlists
 four-state:
@@ -237,6 +292,17 @@ handoff: signoff
 		for spef in $$spefs; do cp $$spef $(HANDOFF)/$${level}_$$(basename $$spef); done; \
 	done
 	@echo "handoff: done"
+
+# Pictures of both routed levels, and of the top's merged GDS with the partitions inside
+IMAGES := doc/images
+.PHONY: pictures
+pictures: $(BUILD)/frl_lane/finish.odb $(BUILD)/kankan_frl/finish.odb
+	QT_QPA_PLATFORM=offscreen DEF=$(BUILD)/frl_lane/finish.def IMAGE=$(IMAGES)/frl_lane_route.png PLATFORM_DIR=$(PLATFORM_DIR) \
+		openroad -exit -no_init scripts/layout_picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$(BUILD)/kankan_frl/finish.def IMAGE=$(IMAGES)/kankan_frl_route.png PLATFORM_DIR=$(PLATFORM_DIR) \
+	BLOCK_LEF=$(BUILD)/frl_lane/frl_lane.lef openroad -exit -no_init scripts/layout_picture.tcl
+	QT_QPA_PLATFORM=offscreen klayout -zz -rd gds=$(BUILD)/kankan_frl/kankan_frl.gds -rd image=$(IMAGES)/kankan_frl_gds.png \
+		-rd width=1400 -r scripts/gds_picture.py
 
 versions:
 	@$(TOOL_VERSIONS)
