@@ -143,7 +143,10 @@ holds its decisions until the next SSB. Other codewords carry one to five
 errors and code violations, an audio packet is replaced inside a codeword with
 five errors (correction, splice and new parity together), and a zone-2
 codeword is spread over 200 cycles on all four lanes, so it is late and
-passes as received. Unframed code violations come before the first SR.
+passes as received. Main codeword 11 is spread the same way with errors on
+lanes 0 and 3. It is the second codeword in error table entry 3, so its later
+characters must still find the entry marked late. Unframed code violations
+come before the first SR.
 """)
     rng = run.rng
     main_delivery = Delivery(rng)
@@ -173,6 +176,12 @@ passes as received. Unframed code violations come before the first SR.
     main.uncorrectable(3, block[0], violations=1)
     main.errors(0, block[1], 4)
     main.errors(2, block[2], 2, violations=1)
+
+    # Spread main codeword 11, the second in table entry 3, so it is late
+    block = main.block(m.SSB, 2, [gap(rng, 150)])
+    main_late = block[1]
+    main.errors(0, main_late, 4, violations=1)
+    main.errors(3, main_late, 2)
     main.tail(2)
 
     # Spread a zone-2 codeword so it is late
@@ -187,6 +196,8 @@ passes as received. Unframed code violations come before the first SR.
 
     first, last = main.codeword_slots(worst)
     main_delivery.spread(first, last, (last - first) * 159 // 98)
+    first, last = main.codeword_slots(main_late)
+    main_delivery.spread(first, last, (last - first) * 200 // 98)
     first, last = zone.codeword_slots(late)
     zone_delivery.spread(first, last, (last - first) * 200 // 98)
     run.place()
@@ -196,12 +207,13 @@ passes as received. Unframed code violations come before the first SR.
     run.replace(40, MAIN, 7, [rng.getrandbits(64) for _ in range(4)], need=1)
     read_all(run, run.stream_end + m.PARSE_DELAY + 60)
     spans = []
-    for source, codeword in ((main, worst), (zone, late)):
+    for source, codeword in ((main, worst), (main, main_late), (zone, late)):
         for lane in range(4):
             cycles = [c["cycle"] for c in source.lanes[lane] if c["codeword"] == codeword]
             spans.append(max(cycles) - min(cycles))
     run.figures.append("worst-span codeword spans (main lanes 0-3): %s" % spans[:4])
-    run.figures.append("late codeword spans (zone-2 lanes 0-3): %s" % spans[4:])
+    run.figures.append("late codeword spans (main lanes 0-3): %s" % spans[4:8])
+    run.figures.append("late codeword spans (zone-2 lanes 0-3): %s" % spans[8:])
     return run
 
 
@@ -210,7 +222,9 @@ def run_copy():
 Copy to the processor. At the bound, two back-to-back audio packets of four
 columns arrive on both links at once (ten words each) with sb_out_ready high,
 and none may be lost. Metadata packets and a replaced audio packet are copied
-too. Beyond the bound, sb_out_ready is held low while both links send six
+too. A metadata packet with no payload reaches each copy buffer at word 12
+while the buffer is empty, so the drain reads it in the cycle after it is
+written. Beyond the bound, sb_out_ready is held low while both links send six
 audio packets in pairs, so the copy buffers fill. Packets that may be lost
 are optional and the copy_lost counter of each link must count the missing
 ones.
@@ -223,9 +237,10 @@ ones.
         link = source.link
         base = 100 * (link + 1)
         setup_block(source, rng)
-        packets = [gap(rng, 60), audio(rng, base), audio(rng, base + 1), gap(rng, 120),
-                   metadata(rng, base + 2, 3), gap(rng, 40), audio(rng, base + 3, 2), gap(rng, 60),
-                   metadata(rng, base + 4, 1)]
+        packets = [gap(rng, 60), audio(rng, base), audio(rng, base + 1), gap(rng, 30),
+                   metadata(rng, base + 5, 1), gap(rng, 40), metadata(rng, base + 6, 0),
+                   gap(rng, 50), metadata(rng, base + 2, 3), gap(rng, 40),
+                   audio(rng, base + 3, 2), gap(rng, 60), metadata(rng, base + 4, 1)]
         source.block(m.SSB, 4, packets)
         burst = []
         packets = [gap(rng, 20)]

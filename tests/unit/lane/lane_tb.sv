@@ -426,6 +426,24 @@ module lane_tb;
     end
   endtask
 
+  // Hold delivery in the middle of every codeword, so that each one is late
+  task automatic stall_codewords(input int stall_cycles);
+    int stretched [$];
+    int sent;
+    int w;
+    sent = 0;
+    w = 0;
+    foreach (schedule[k]) begin
+      if (w < codeword_first.size() && sent + schedule[k] > codeword_first[w] + 50) begin
+        for (int s = 0; s < stall_cycles; s++) stretched.push_back(0);
+        w++;
+      end
+      stretched.push_back(schedule[k]);
+      sent += schedule[k];
+    end
+    schedule = stretched;
+  endtask
+
   // ----------------------------------------------------------------------
   // Expected outputs
 
@@ -897,6 +915,18 @@ module lane_tb;
     schedule_rate(2000, 99 + 1 + 50, 160);
     run_segment("late at full rate", -1, 260);
     check_counts("late at full rate", 1'b1);
+
+    // a late codeword in every table entry, and entry 0 again
+    clear_counts();
+    apply_reset(3);
+    start_segment(46);
+    add_control(CODE_SR);
+    for (int w = 0; w < 9; w++) add_codeword(2, w % 2, -1);
+    schedule_rate(2000, -1, 0);
+    stall_codewords(140);
+    run_segment("late in every entry", -1, 260);
+    check_counts("late in every entry", 1'b1);
+    if (seen_late != 9) report_error($sformatf("late in every entry: %0d late codewords, expected 9", seen_late));
 
     // two characters every cycle, decisions at the deadline
     $display("phase: full rate, decisions at the deadline");
