@@ -31,7 +31,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "stamp: $@ changed"; fi
 endef
 
-.PHONY: all ci synth place equiv early signoff handoff power-sources memory-list memory-check memory-check-selftest vt-check check-place-frl_lane versions clean FORCE
+.PHONY: all ci synth place equiv early signoff handoff power-sources memory-list memory-check memory-check-selftest vt-check vt-check-selftest floorplan-check check-place-frl_lane versions clean FORCE
 all: synth
 
 # Memory list of the release, without the withdrawn 256x64 shape
@@ -56,6 +56,20 @@ memory-check-selftest:
 # Hold every netlist built so far to the SLVT share of the specification
 vt-check:
 	python3 scripts/vt_share.py $(wildcard $(BUILD)/*/synth.v $(BUILD)/*/place.v $(BUILD)/*/finish.v)
+
+# Prove that the share check fails on a netlist of mostly SLVT cells
+vt-check-selftest:
+	@if python3 scripts/vt_share.py tests/cases/vt_bad/netlist.v; then \
+		echo "vt-check-selftest: FAIL, the SLVT share went unseen"; exit 1; \
+	else \
+		echo "vt-check-selftest: PASS, the check caught the SLVT share"; \
+	fi
+
+# Floorplan rules on the placed layout of both levels, after the bad case
+floorplan-check: $(BUILD)/frl_lane/place.odb $(BUILD)/kankan_frl/place.odb
+	python3 scripts/check_floorplan.py --self-test
+	python3 scripts/check_floorplan.py frl_lane --def $(BUILD)/frl_lane/place.def
+	python3 scripts/check_floorplan.py kankan_frl --def $(BUILD)/kankan_frl/place.def --block-lef $(BUILD)/frl_lane/frl_lane.lef
 
 # Stages of one level: synthesis, then the router's stages, each on the one before
 define level_rules
@@ -166,7 +180,8 @@ signoff:
 	exit $$status
 
 # The project's own sign-off checks, each run even after another fails, with a log each in build/own
-OWN_CHECKS := four-state four-state-netlist flat-timing-selftest flat-timing port-register-skew scan-shift
+OWN_CHECKS := four-state four-state-netlist flat-timing-selftest flat-timing port-register-skew scan-shift \
+	floorplan-check memory-check-selftest memory-check vt-check-selftest vt-check
 OWN := $(BUILD)/own
 .PHONY: own-checks $(OWN_CHECKS)
 own-checks:
@@ -275,7 +290,7 @@ ci-floorplan: $(BUILD)/frl_lane/place.odb
 	python3 scripts/check_floorplan.py
 ci-four-state: four-state
 ci-netlists: synth
-	$(MAKE) --no-print-directory memory-check memory-check-selftest vt-check
+	$(MAKE) --no-print-directory memory-check memory-check-selftest vt-check vt-check-selftest
 
 # Hand-off views of both levels, after their sign-off runs
 HANDOFF := $(BUILD)/handoff
