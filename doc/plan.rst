@@ -964,3 +964,44 @@ sustained workload, ``FIGURE codeword_cycles`` (mean cycles per codeword at
 the east pins). The cases deliver 0.64 characters a cycle on each lane, and
 0.66 in ``reset_core``, so that every codeword meets the PHY's 159-cycle
 guarantee. The sustained workload drives two characters every cycle.
+
+Sign-off checks of the project
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off command judges each level. ``make own-checks``, which
+``make signoff`` runs after both sign-off runs, covers what the command does
+not measure. Each check prints a table and fails on a miss or on any input
+that it cannot read, and each is first shown to fail on a bad input.
+
+======================= ==================================================== =====================================
+Check                   Holds when                                           Bad input that must fail
+======================= ==================================================== =====================================
+``four-state``          no valid, ready, first mark or scan output of the    ``sb_in_ready`` register without its
+``four-state-netlist``  top is unknown after either reset, and data is       reset (``tests/cases/four_state_bad``)
+                        known while its valid is high, on the RTL and on
+                        the routed netlists of both levels
+``flat-timing``         setup and hold slack of at least 0 in both modes at  a clock 60 ps shorter, and every
+                        SS and FF, with the top timed flat through all       partition copy with three times its
+                        eight partition copies and each copy's parasitics    wire capacitance
+``port-register-skew``  every register on a port path lies within 30 ps of   a bound of 1 ps
+                        the mean clock arrival of those registers, at SS
+                        and FF, over the top and its partitions together
+``scan-shift``          every chain of both levels shifts a pattern from     a netlist with a chain cut, two
+                        ``scan_in[k]`` to ``scan_out[k]`` in exactly as      chains swapped, a flop without
+                        many clocks as it has flops, before and after a      clock, an untied scan enable and a
+                        capture cycle                                        chain ending on a synchronizer
+``check_floorplan.py``  the floorplan rules above                            ``tests/cases/floorplan_bad``
+``memory-check``        no 256x64 instance in any netlist or layout          ``tests/cases/memory_256x64``
+``vt-check``            SLVT cells at most 28% of each netlist               none, the flow offers no SLVT cell
+======================= ==================================================== =====================================
+
+The equal latency of all eight lanes is judged by the sign-off command, as a
+goal on the bench's ``latency_spread_cycles``.
+
+The four-state run holds every input idle, resets both domains, sends
+configuration packets and a few characters on one lane, and resets the
+sideband alone in mid-run. It cannot see an unknown value that only steers
+an ``if``, which takes the ``else`` branch in simulation, so the run on the
+routed netlists is the stronger of the two. The scan shift simulation runs
+without delays, so hold on the chains is left to the shift mode's timing,
+and the captured values are not compared with an expected response.
