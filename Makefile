@@ -302,6 +302,7 @@ handoff: signoff
 	cp $(BUILD)/frl_lane/finish.v $(HANDOFF)/frl_lane.v
 	cp $(BUILD)/kankan_frl/finish.v $(HANDOFF)/kankan_frl.v
 	cp constraints/*.sdc $(HANDOFF)/
+	cp doc/rebank.rst $(HANDOFF)/
 	for level in $(LEVELS); do \
 		spefs=$$(ls $(BUILD)/signoff/$$level/parasitics/*.spef) || { echo "handoff: no parasitics of $$level"; exit 1; }; \
 		for spef in $$spefs; do cp $$spef $(HANDOFF)/$${level}_$$(basename $$spef); done; \
