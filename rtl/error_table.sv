@@ -141,6 +141,11 @@ module error_table (
     logic            verdict_hit;
     logic            late_hit;
     logic            entry_enable;
+    logic            held_stored;
+    logic            stale_stored;
+    logic            held_next;
+    logic            stale_next;
+    logic            stale_now;
     logic            entry_clock;
 
     logic            present_next;
@@ -186,8 +191,15 @@ module error_table (
       count_next         = count_stored;
       position_next      = position_stored;
       value_next         = value_stored;
+      held_next          = held_stored;
+
+      // A holder that is reallocated before its verdict still has results on
+      // the way, so they are dropped until its verdict arrives.
+      stale_now          = allocate_hit ? (held_stored && !present_stored && !framing_stored) : stale_stored;
+      stale_next         = stale_now;
 
       if (allocate_hit) begin
+        held_next          = 1'b1;
         present_next       = 1'b0;
         uncorrectable_next = 1'b0;
         corrected_next     = 1'b0;
@@ -198,7 +210,7 @@ module error_table (
         value_next         = '0;
       end
 
-      if (append_hit) begin
+      if (append_hit && !stale_now) begin
         for (int j = 0; j < PAIRS; j++) begin
           if (append_write[j]) begin
             position_next[j] = append_position[j];
@@ -208,7 +220,11 @@ module error_table (
         count_next = append_count;
       end
 
-      if (verdict_hit) begin
+      if (verdict_hit && stale_now) begin
+        stale_next = 1'b0;
+      end
+
+      if (verdict_hit && !stale_now) begin
         present_next       = 1'b1;
         uncorrectable_next = verdict_uncorrectable;
         corrected_next     = verdict_corrected;
@@ -230,6 +246,8 @@ module error_table (
         corrected_stored     <= 1'b0;
         framing_stored       <= 1'b0;
         late_stored          <= 1'b0;
+        held_stored          <= 1'b0;
+        stale_stored         <= 1'b0;
         count_stored         <= 3'd0;
         position_stored      <= {PAIRS{NO_POSITION}};
         value_stored         <= '0;
@@ -239,6 +257,8 @@ module error_table (
         corrected_stored     <= corrected_next;
         framing_stored       <= framing_next;
         late_stored          <= late_next;
+        held_stored          <= held_next;
+        stale_stored         <= stale_next;
         count_stored         <= count_next;
         position_stored      <= position_next;
         value_stored         <= value_next;

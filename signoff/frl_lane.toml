@@ -33,6 +33,18 @@ files = ["rtl/lane_pkg.sv", "rtl/gf256_pkg.sv", "rtl/gf_inverse.sv", "rtl/rs_syn
 plusargs = [""]
 timescale = "1ns/1ps"
 
+# a table entry reallocated before its verdict: the new holder's characters
+# must leave as if the old holder's results had never arrived
+[[extra_bench]]
+top = "entry_reuse_tb"
+files = ["rtl/lane_pkg.sv", "rtl/gf256_pkg.sv", "rtl/gf_inverse.sv", "rtl/rs_syndrome.sv", "rtl/rs_kes.sv",
+         "rtl/rs_chien_forney.sv", "rtl/rs_encoder.sv", "rtl/line_decoder.sv", "rtl/line_encoder.sv",
+         "rtl/lfsr_scrambler.sv", "rtl/lane_framer.sv", "rtl/lane_buffer.sv", "rtl/sram_1r1w_128x64.sv",
+         "rtl/error_table.sv", "rtl/lane_corrector.sv", "rtl/splice_queue.sv", "rtl/lane_splicer.sv",
+         "rtl/clock_gate.sv", "rtl/frl_lane.sv", "tb/macro/fakeregfile_128x64.sv", "tests/unit/lane/entry_reuse_tb.sv"]
+plusargs = [""]
+timescale = "1ns/1ps"
+
 # scan flops and chains are put in by the layout scripts
 [[inserted]]
 hold = { scan_en = 0 }
