@@ -184,7 +184,8 @@ or accepts either outcome.
        eight codewords later, at least 130 cycles after read B has passed the
        previous holder. Only framing errors can start eight codewords within
        the life of one entry, and the outcome for the earlier codeword is
-       then free.
+       then free. The later codeword leaves as if the earlier one's results
+       had never arrived.
    * - Error table
      - a verdict written and read A looking up the codeword's first
        character in the same cycle

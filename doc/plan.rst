@@ -220,7 +220,10 @@ Each framed codeword gets a verdict:
   parity included, and is never spliced.
 
 The error table holds the verdict and up to five (position, value) pairs of
-eight codewords, named by a 3-bit codeword id. Read A sends every character
+eight codewords, named by a 3-bit codeword id. An entry that is allocated
+again before its previous holder's verdict is marked stale, and that holder's
+Chien and Forney results and verdict are dropped as they arrive, so a burst
+of codewords cut short by SR cannot pass its corrections on. Read A sends every character
 to the top on ``dec_*``, ``DEC_LATENCY`` cycles after it entered, corrected,
 and marks with ``dec_bad`` every character of a codeword that will not be
 corrected (uncorrectable, framing error or late). A codeword is late when its
