@@ -5,6 +5,10 @@ module entry_reuse_tb;
   localparam int LANE_LATENCY = 220;
   localparam int DEC_LATENCY  = 192;
 
+  // Idle cycles after a checked codeword, so that read B has passed its last
+  // character (c+214) before its entry can be allocated again.
+  localparam int ENTRY_RELEASE = 230;
+
   localparam logic [15:0] CODE_SR  = 16'h3C5A;
   localparam logic [15:0] CODE_SSB = 16'hC3A5;
   localparam logic [15:0] CODE_GAP = 16'h55AA;
@@ -185,6 +189,8 @@ module entry_reuse_tb;
   int         codeword_errors [$];
   int         codeword_first [$];
   bit         codeword_free [$];
+  int         pause_at [$];
+  int         pause_cycles [$];
 
   bit          model_framed;
   int          model_position;
@@ -201,6 +207,8 @@ module entry_reuse_tb;
     codeword_errors.delete();
     codeword_first.delete();
     codeword_free.delete();
+    pause_at.delete();
+    pause_cycles.delete();
     model_framed     = 1'b0;
     model_position   = 0;
     model_keystream  = 16'h0000;
@@ -307,6 +315,12 @@ module entry_reuse_tb;
     end
   endtask
 
+  // hold delivery for some cycles before the next character
+  task automatic add_pause(input int cycles);
+    pause_at.push_back(stream.size());
+    pause_cycles.push_back(cycles);
+  endtask
+
   // The previous holders of the entries that the cut codewords take may still
   // get their decode results, so their outcome is free, and the cut
   // codewords are not checked either.
@@ -321,11 +335,22 @@ module entry_reuse_tb;
 
   task automatic schedule_full_rate();
     int sent;
+    int pause;
     schedule.delete();
-    sent = 0;
+    sent  = 0;
+    pause = 0;
     while (sent < stream.size()) begin
       int n;
-      n = (stream.size() - sent >= 2) ? 2 : 1;
+      int stop;
+
+      // insert the pauses due at this character
+      while (pause < pause_at.size() && pause_at[pause] <= sent) begin
+        for (int k = 0; k < pause_cycles[pause]; k++) schedule.push_back(0);
+        pause++;
+      end
+
+      stop = (pause < pause_at.size()) ? pause_at[pause] : stream.size();
+      n = (stop - sent >= 2) ? 2 : 1;
       schedule.push_back(n);
       sent += n;
     end
@@ -705,6 +730,35 @@ module entry_reuse_tb;
     free_codewords(0, 14);
     schedule_full_rate();
     run_case("reuse after an uncorrectable codeword");
+
+    // Every entry in turn gets a holder with errors, seven cut codewords and
+    // its reuse, then seven more cut codewords and a second well-formed
+    // codeword, which sees any stale mark that the reuse left behind. Each
+    // checked codeword is followed by a pause so that no cut codeword takes
+    // its entry while read B still needs it.
+    $display("phase: every entry reused before its codeword is decoded");
+    decision_loop = 13;
+    decision_mask_percent = 50;
+    cfg_lane_index = 2'd2;
+    apply_reset(3);
+    start_case(903);
+    add_control(CODE_SR);
+    for (int entry = 0; entry < 8; entry++) begin
+      int holder;
+      holder = codeword_class.size();
+      add_codeword(5 - entry % 2, -1);
+      add_cut_codewords(7, 1 + entry % 2);
+      add_codeword(2 + entry % 4, -1);
+      add_pause(ENTRY_RELEASE);
+      add_cut_codewords(7, 1);
+      add_codeword(1 + (3 * entry) % 5, -1);
+      add_pause(ENTRY_RELEASE);
+      free_codewords(holder, holder + 7);
+      free_codewords(holder + 9, holder + 15);
+    end
+    add_control(CODE_GAP);
+    schedule_full_rate();
+    run_case("reuse on every entry");
 
     $display("checked %0d tx characters and %0d dec characters", checked_tx, checked_dec);
     if (errors_found == 0 && checked_tx > 300) begin
