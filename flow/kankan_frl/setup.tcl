@@ -37,5 +37,8 @@ set clock_buffers {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12
 set setup_margin  10
 set hold_margin   15
 
-# routing
+# routing, and the slew limit in ps with the margin in percent that the finish stage keeps under it
 set layer_adjustment 0.25
+set max_slew         320
+set slew_margin      10
+set slew_buffer      BUFx6f_ASAP7_75t_R
