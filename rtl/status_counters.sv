@@ -34,8 +34,8 @@ module status_counters (
   logic [15:0] bad_value;
   logic        counter_space;
   logic [15:0] selected;
-  logic        lane_clear [8][7];
-  logic        link_clear [2][6];
+  logic [7:0][6:0] lane_clear;
+  logic [1:0][5:0] link_clear;
   logic        bad_clear;
 
   // register events near the counters
