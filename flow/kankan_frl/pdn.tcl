@@ -8,10 +8,8 @@ connect_supplies
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # rails and M5/M6 straps for the band, strips and channels, M7 to M9 over everything
-# Every fifth M9 strap of a net lies under the bumps: VDD at x = 25 um + k * 50 um,
-# VSS 25 um further, which the IR run feeds at points under each 16 um pad.
-# The straps between them and the dense M8 spread each bump's current, since
-# the top metals read 0.4 ohm a square and the sparse grid dropped 5%.
+# The M9 straps lie under the bumps: VDD at x = 25 um + k * 50 um, VSS 25 um
+# further, which the IR run feeds at points under each 16 um pad.
 set m9_offset [expr {$bump_pitch / 2 - $core_margin}]
 define_pdn_grid -name core -voltage_domains CORE -pins M9 -starts_with POWER
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -19,8 +17,8 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch -offset 1.2
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $strap_pitch -offset 1.2
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing [expr {$m7_pitch / 2 - 0.544}] -pitch $m7_pitch -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing [expr {$m8_pitch / 2 - 1.6}] -pitch $m8_pitch -offset 4.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing [expr {$m9_pitch / 2 - 1.6}] -pitch $m9_pitch -offset $m9_offset
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing [expr {$bump_pitch / 4 - 1.6}] -pitch [expr {$bump_pitch / 2}] -offset 4.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing [expr {$bump_pitch / 2 - 1.6}] -pitch $bump_pitch -offset $m9_offset
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

@@ -17,8 +17,6 @@ set tap_distance 25
 # power grid: M7 to M9 straps, bumps of each rail on a 50 um pitch
 set strap_pitch 4.32
 set m7_pitch    10.8
-set m8_pitch    6.25
-set m9_pitch    10.0
 set bump_pitch  50.0
 
 # routing: M8 and M9 carry power only
