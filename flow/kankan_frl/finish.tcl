@@ -47,6 +47,9 @@ foreach name $weak_nets {
     odb::dbWire_destroy $wire
   }
 }
+
+# hold the paths that the stronger drivers made faster
+repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental
 filler_placement $fill_cells
