@@ -47,11 +47,10 @@ Clock        ``func``     ``shift``     Notes
 ============ ============ ============= ===================================================
 
 The uncertainties and derates are those of the plan (Physical design, Port
-budgets). The top's tree allows for each partition's own insertion delay, and
-both trees are bounded in skew, so that partition and band registers on the
-lane-to-top buses are clocked together. If you rebuild the top's tree, keep
-that balance, because the partition port budgets leave the whole hold margin
-inside the partition.
+budgets). The top's tree allows for each partition's own insertion delay,
+taken from the latest register in the partition's timing view, and both trees
+are bounded in skew. If you rebuild the top's tree, keep that balance, because
+the partition port budgets leave the whole hold margin inside the partition.
 
 The sideband FIFOs cross between the two clocks. Every crossing is bounded to
 one core period (943 ps) in both directions, and hold is not checked on them.
@@ -127,18 +126,24 @@ The design is not signed off. Each open item below stands in
 ================================ ============================================================
 Item                             State
 ================================ ============================================================
-top size                         61,950 cells, above the top's sign-off cell limit of 36,000,
+top size                         68,105 cells, above the top's sign-off cell limit of 36,000,
                                  because the queues, copy buffers and counters are flip-flops
-top timing                       synthesis misses ``clk_core`` by about 350 ps in its estimate,
-                                 on the paths from the sideband queues into the links'
-                                 replacement and OSD units
-whole sign-off                   the partition has no complete sign-off run yet, so the top's
-                                 run has no routed partition views
-partition routing                one M4 short between VDD and a signal at the pins of the east
-                                 SRAM (81.9, 24.9 um)
-partition clock slew             71 ps at the typical corner against 60 ps on 61 of 4,040
-                                 clock pins, at the read registers beside the SRAMs
+top static IR drop               5.05% on VDD and 4.50% on VSS against the top's 2.0%, worst
+                                 at the partitions' supply pins; plan your bumps and the grid
+                                 above them for this
+partition scan inputs            the sign-off command's equivalence and RTL checks compare the
+                                 32 partition scan inputs, which the layout joins to the
+                                 chains, and cannot be told about them; the project's scan
+                                 shift simulation flushes every chain through them
+port-register skew               the top's and the partitions' port registers lie up to about
+                                 42 ps from their common mean, against the plan's 30 ps
 ================================ ============================================================
+
+The top's tree reaches each partition's clock pin early by the partition's
+latest register, so the partitions' port registers are clocked 20 to 50 ps
+ahead of the band registers that they exchange data with. The decoded and
+status buses from the bottom rows need that margin, and the hold margin of
+the lane-to-top paths is measured by flat timing (``make flat-timing``).
 
 These behaviours are not yet tested at the top level:
 
