@@ -6,8 +6,8 @@ Each row is a run that decided something. Timing is setup at the slow corner
 uncertainty, and hold at the fast corner. Figures of the top that pass through
 a partition, and every figure that touches an SRAM, rest on the SRAM's typical
 timing view and are estimates. Records of the runs are in this folder, and
-``signoff.csv`` holds the figures of the last whole sign-off run of the
-partition, recorded by the sign-off command.
+``signoff.csv`` holds the figures that the sign-off command recorded for run
+lane-4. Later runs give theirs in their records.
 
 .. list-table::
    :header-rows: 1
@@ -122,3 +122,69 @@ partition, recorded by the sign-off command.
      - 0
      - about 16,000
      - kankan_frl_place.rst
+   * - lane-5
+     - frl_lane
+     - commit b6c3135
+     - GDS, whole sign-off, SIGNOFF PASS
+     - +35.9
+     - 0
+     - +9.0
+     - none
+     - 0
+     - 4,527
+     - first_full_pass.rst
+   * - lane-6
+     - frl_lane
+     - commit 982f53b (error table fix)
+     - GDS, whole sign-off, SIGNOFF PASS
+     - +32.2
+     - 0
+     - +7.1
+     - none
+     - 0
+     - 4,542
+     - first_full_pass.rst
+   * - top-6
+     - kankan_frl
+     - commit b6c3135, on lane-5
+     - GDS, slack and electrical, own checks
+     - +36.1
+     - 0
+     - +13.0
+     - none
+     - 0
+     - about 16,000
+     - first_full_pass.rst
+   * - top-7
+     - kankan_frl
+     - commit 2bf07c2, on lane-6
+     - GDS, first whole sign-off, SIGNOFF FAIL
+     - +31.3
+     - 0
+     - +11.7
+     - none
+     - 0
+     - about 16,000
+     - first_full_pass.rst
+   * - top-7g
+     - kankan_frl
+     - commit 6b792d9 (dense M8 and M9), six threads
+     - GDS, drop analysis only
+     - -20.7 (flow)
+     - -35.9 (flow)
+     - +4.7 (flow)
+     - none
+     - 0
+     - about 16,000
+     - first_full_pass.rst
+   * - top-8
+     - kankan_frl
+     - commit 49edb39, on lane-6
+     - GDS, whole sign-off, own checks
+     - +8.7
+     - 0
+     - -0.7
+     - none
+     - 0
+     - about 17,000
+     - first_full_pass.rst
