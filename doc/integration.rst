@@ -126,7 +126,7 @@ The design is not signed off. Each open item below stands in
 ================================ ============================================================
 Item                             State
 ================================ ============================================================
-top size                         68,105 cells, above the top's sign-off cell limit of 36,000,
+top size                         67,463 cells, above the top's sign-off cell limit of 36,000,
                                  because the queues, copy buffers and counters are flip-flops
 top static IR drop               5.05% on VDD and 4.50% on VSS against the top's 2.0%, worst
                                  at the partitions' supply pins; plan your bumps and the grid

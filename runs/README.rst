@@ -188,3 +188,14 @@ lane-4. Later runs give theirs in their records.
      - 0
      - about 17,000
      - first_full_pass.rst
+   * - lane-7
+     - frl_lane
+     - commit f60151f, final benches
+     - GDS, whole sign-off, SIGNOFF PASS
+     - +32.2
+     - 0
+     - +7.1
+     - none
+     - 0
+     - 4,542
+     - first_full_pass.rst

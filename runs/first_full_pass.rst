@@ -19,22 +19,21 @@ of its entry (see the entry reuse case below). The table was fixed on
 commit 1a525fe and the partition rebuilt as run lane-6, whose whole
 sign-off gave SIGNOFF PASS on the tree of commit 982f53b:
 
-================================ ============ ============
-Figure                           lane-5       lane-6
-================================ ============ ============
-setup slack, SS                  +35.9        +32.2
-hold slack, FF                   +9.0         +7.1
-shift setup / hold               +5,639 / +9  +5,639 / +7
-synthesized cells                27,395       27,318
-utilization with taps and SRAMs  56.5%        56.4%
-die                              150.66 x     150.07 x
-                                 66.42 um     66.96 um
-static IR drop                   0.293%       0.280%
-power on the workload            28.5 mW      28.3 mW
-clock slew                       27.4 ps      26.7 ps
-DRC, router violations           0, 0         0, 0
-mutants, all / control           27 / 18     26 / 18 of 30 / 20
-================================ ============ ============
+=============================== =================== ===================
+Figure                          lane-5              lane-6
+=============================== =================== ===================
+setup slack, SS                 +35.9               +32.2
+hold slack, FF                  +9.0                +7.1
+shift setup / hold              +5,639 / +9         +5,639 / +7
+synthesized cells               27,395              27,318
+utilization with taps and SRAMs 56.5%               56.4%
+die                             150.66 x 66.42 um   150.07 x 66.96 um
+static IR drop                  0.293%              0.280%
+power on the workload           28.5 mW             28.3 mW
+clock slew                      27.4 ps             26.7 ps
+DRC, router violations          0, 0                0, 0
+mutants caught, all / control   27 of 30 / 18 of 20 26 of 30 / 18 of 20
+=============================== =================== ===================
 
 Entry reuse
 ~~~~~~~~~~~
@@ -170,3 +169,54 @@ gates, driven from about 47 um away over routes far longer than the global
 route's estimate. A buffer beside each driver took the worst from 643 to
 501 ps. A buffer beside each gate, and a hold fix on the one path, are the
 next ECO.
+
+The whole run's verdict lines (faults still running when this was written)::
+
+   PASS  lock         2 of 2 items passed
+   OPEN  size         1 of 2 items passed
+   PASS  design, placement, structure, grid, bench, macros, crossings, coverage
+   PASS  parasitics, gatesim, corners, mutants, power, routing, lvs
+   FAIL  electrical   7 of 13 items passed
+   FAIL  slack        40 of 42 items passed
+   OPEN  equiv        5 of 6 items passed
+   OPEN  ir           0 of 2 items passed
+   OPEN  rtl          4 of 6 items passed
+   PASS  exceptions, constrained, clocks, sdc
+   PASS  drc          3 of 3 items passed (183,739 markers in 17 rules that
+                      stock blocks break too, not judged)
+   FAIL  levels       0 of 1 items passed
+   PASS  goals        3 of 3 items passed
+
+The electrical and slack rows of ``signoff/pending`` were written after the
+run had judged those checks, so it failed them. The levels check read the
+partition's passing run as changed since, because ``rtl/status_counters.sv``
+is among the partition's bench files and changed after run lane-6. The
+partition's whole sign-off was therefore run again on the final tree (run
+lane-7). The status counters now pass the RTL check; what remains under its
+row are the partitions' scan inputs and 87 registers whose proof is
+undecided and which the random cycles cannot settle while those inputs
+differ.
+
+The project's own checks on top-8 (``make own-checks``, summary in
+``build/own/summary.txt``)::
+
+   PASS  four-state
+   PASS  four-state-netlist
+   PASS  flat-timing-selftest
+   FAIL  flat-timing           hold -0.7 ps at FF on the path above
+   FAIL  port-register-skew    48.3 ps (clk_core, SS), 92.6 ps (clk_sb, SS)
+   PASS  scan-shift            8 chains of 6,560 to 6,576 flops, 4 of 1,010
+                               to 1,011
+   PASS  floorplan-check
+   PASS  memory-check-selftest
+   PASS  memory-check
+   PASS  vt-check-selftest
+   PASS  vt-check
+
+Run lane-7 repeated the partition's whole sign-off on the tree of commit
+f60151f with the final benches: SIGNOFF PASS, 29 checks with the lock, and
+the same figures as lane-6 (setup +32.2, hold +7.1, 28.3 mW). The top's
+levels check, run alone after it, passed. The faults check of run top-8
+caught all ten review faults. Its record check failed because
+``runs/signoff.csv`` has no row for the top, which only a whole run with
+``--record`` writes.
