@@ -72,6 +72,14 @@ floorplan-check: $(BUILD)/frl_lane/place.odb $(BUILD)/kankan_frl/place.odb $(BUI
 	python3 scripts/check_floorplan.py kankan_frl --def $(BUILD)/kankan_frl/place.def --block-lef $(BUILD)/frl_lane/frl_lane.lef
 	python3 scripts/check_floorplan.py kankan_frl --lef $(BUILD)/kankan_frl/kankan_frl.lef --block-lef $(BUILD)/frl_lane/frl_lane.lef
 
+# Pins and outline of the top's abstract against release 1.1's, after the bad case
+# The abstract is not a prerequisite, so the check never starts the router and fails when it is missing.
+.PHONY: pin-check
+PIN_CHECK_LEF ?= $(BUILD)/kankan_frl/kankan_frl.lef
+pin-check:
+	python3 scripts/compare_pins.py --self-test
+	python3 scripts/compare_pins.py tests/cases/pins_1.1/kankan_frl.pins $(PIN_CHECK_LEF)
+
 # Stages of one level: synthesis, then the router's stages, each on the one before
 define level_rules
 .PHONY: synth-$(1) place-$(1) equiv-$(1) early-$(1) signoff-$(1) $(addsuffix -$(1),$(STAGES))
@@ -207,7 +215,7 @@ signoff:
 
 # The project's own sign-off checks, each run even after another fails, with a log each in build/own
 OWN_CHECKS := four-state four-state-netlist flat-timing-selftest flat-timing port-register-skew scan-shift \
-	floorplan-check memory-check-selftest memory-check vt-check-selftest vt-check ir-spread-selftest ir-spread
+	floorplan-check pin-check memory-check-selftest memory-check vt-check-selftest vt-check ir-spread-selftest ir-spread
 OWN := $(BUILD)/own
 .PHONY: own-checks $(OWN_CHECKS)
 own-checks:
