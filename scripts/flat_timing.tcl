@@ -192,9 +192,123 @@ if {[llength $unannotated] > $unannotated_limit} {
   miss "[llength $unannotated] loaded nets have no parasitics, such as [join [lrange $unannotated 0 4] {, }]"
 }
 
-# Read the mode's constraints on the built tree, so that port budgets count from the mean arrival
+# Return the early and late mean arrival of a clock's rising edge at the level's own
+# flip-flops, leaving out the partition copies, clock gates and macros
+set mean_arrivals {}
+proc mean_arrival {clock} {
+  if {[dict exists $::mean_arrivals $clock]} {
+    return [dict get $::mean_arrivals $clock]
+  }
+  set early 0.0
+  set late 0.0
+  set count 0
+  foreach pin [all_registers -clock $clock -rise_clock $clock -edge_triggered -clock_pins] {
+    if {[lindex [split [get_full_name $pin] /] 0] in $::copy_names} continue
+    set cell [$pin instance]
+    if {[get_property $cell is_macro]} continue
+    if {1 in [lmap out [get_pins -of_objects $cell -filter "direction == output"] {sta::is_clock $out}]} continue
+    set low [get_property $pin arrival_min_rise]
+    set high [get_property $pin arrival_max_rise]
+    if {![string is double -strict $low] || ![string is double -strict $high] || abs($high) > 1e6} continue
+    set early [expr {$early + $low}]
+    set late [expr {$late + $high}]
+    incr count
+  }
+  if {!$count} {
+    puts "flat_timing: FAIL, no flip-flop of $::level has an arrival of $clock to count its port budgets from"
+    exit 1
+  }
+  set early [expr {$early / $count}]
+  set late [expr {$late / $count}]
+  record mean_arrival $clock $count [format %.1f $early] [format %.1f [expr {($early + $late) / 2}]] [format %.1f $late]
+  puts [format "flat_timing: %s reaches %d flip-flops of %s, mean arrival %.1f ps (early %.1f, late %.1f)" \
+    $clock $count $::level [expr {($early + $late) / 2}] $early $late]
+  dict set ::mean_arrivals $clock [list $early $late]
+  return [list $early $late]
+}
+
+# Re-state a port delay given against a reference pin as a plain delay from the clock's edge,
+# moved by the mean arrival: later at an input, earlier at an output. Max delays take the late
+# mean and min delays the early mean, as sign-off times its reference register, because the
+# router takes the opposite arrival at an output's reference pin.
+set restated 0
+proc restate {command sign arguments} {
+  set at [lsearch -exact $arguments -reference_pin]
+  if {$at < 0} {
+    return [uplevel #0 [list $command {*}$arguments]]
+  }
+  set arguments [lreplace $arguments $at [expr {$at + 1}]]
+  set clock_at [lsearch -exact $arguments -clock]
+  if {$clock_at < 0 || "-clock_fall" in $arguments} {
+    puts "flat_timing: FAIL, can't re-state a [string map {router_ {}} $command] without -clock or with -clock_fall against the mean arrival"
+    exit 1
+  }
+  lassign [mean_arrival [lindex $arguments $clock_at+1]] early late
+
+  # Find the delay, the first word that is no option and no option's value
+  set delay_at -1
+  for {set index 0} {$index < [llength $arguments]} {incr index} {
+    set word [lindex $arguments $index]
+    if {$word eq "-clock"} {
+      incr index
+    } elseif {![string match -* $word] || [string is double -strict $word]} {
+      set delay_at $index
+      break
+    }
+  }
+  set delay [lindex $arguments $delay_at]
+  if {![string is double -strict $delay]} {
+    puts "flat_timing: FAIL, a [string map {router_ {}} $command] of [lindex $arguments $clock_at+1] has no delay to re-state"
+    exit 1
+  }
+
+  # Give each side its own mean
+  set sides {}
+  foreach side {max min} {
+    if {"-$side" in $arguments} {
+      lappend sides $side
+    }
+  }
+  if {![llength $sides]} {
+    set sides {max min}
+  }
+  foreach side $sides {
+    set words [list -$side]
+    set index 0
+    foreach word $arguments {
+      if {$index == $delay_at} {
+        lappend words [expr {$delay + $sign * ($side eq "max" ? $late : $early)}]
+      } elseif {$word ni {-max -min}} {
+        lappend words $word
+      }
+      incr index
+    }
+    uplevel #0 [list $command {*}$words]
+  }
+  incr ::restated
+}
+# Pass the constraints' port delays through it
+rename set_input_delay router_set_input_delay
+rename set_output_delay router_set_output_delay
+proc set_input_delay {args} {
+  restate router_set_input_delay 1 $args
+}
+proc set_output_delay {args} {
+  restate router_set_output_delay -1 $args
+}
+
+# Read the mode's constraints on the built tree, with every port budget counted from the mean arrival
 set ::clock_tree_built 1
 read_sdc $sdc
+rename set_input_delay {}
+rename set_output_delay {}
+rename router_set_input_delay set_input_delay
+rename router_set_output_delay set_output_delay
+puts "flat_timing: $restated port delays re-stated against the mean clock arrival"
+record restated $restated
+if {!$restated} {
+  miss "no port delay of $sdc counts from a reference pin, so none was re-stated against the mean arrival"
+}
 
 # Derate the SRAMs by 10%, because their Liberty is a typical view only
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */$sram_master]
@@ -254,9 +368,13 @@ if {[llength $copies]} {
   }
 }
 
-# Report the worst paths at the lane ports, against their PHY budgets
-foreach {direction ports} {from rx_* to tx_*} {
-  set pins [get_ports -quiet $ports]
+# Report the worst paths at the lane ports and at every port, against their budgets
+foreach {direction ports} {from rx_* to tx_* from inputs to outputs} {
+  switch $ports {
+    inputs { set pins [all_inputs -no_clocks] }
+    outputs { set pins [all_outputs] }
+    default { set pins [get_ports -quiet $ports] }
+  }
   if {![llength $pins]} {
     continue
   }
@@ -268,6 +386,7 @@ foreach {direction ports} {from rx_* to tx_*} {
     }
     lassign [lindex $rows 0] slack start end
     record ports $ports $check [format %.1f $slack] $start $end
+    report_checks -path_delay $side -$direction $pins -format full_clock_expanded -digits 1 > $report_dir/ports_[string trimright $ports _*]_$check.rpt
     puts [format "flat_timing: %s %s worst %s %.1f ps, %s -> %s" $direction $ports $check $slack $start $end]
   }
 }

@@ -91,13 +91,25 @@ def main():
     if rows:
         table(["session", "check", "slack", "path"], rows)
 
-    # Worst paths at the lane ports, whose budgets are in the constraints
+    # Mean clock arrival at each level's own flip-flops, which every port budget counts from
+    print("\nMean clock arrival that the port budgets count from, in ps")
+    rows = []
+    for name, data in sessions.items():
+        restated = int(data["restated"][0][0]) if data["restated"] else 0
+        if not restated:
+            misses.append(f"{name}: no port delay re-stated against the mean clock arrival")
+            kinds.append("timing")
+        for clock, count, early, mean, late in data["mean_arrival"]:
+            rows.append([name, clock, count, early, mean, late, restated])
+    table(["session", "clock", "flip-flops", "early", "mean", "late", "delays re-stated"], rows)
+
+    # Worst paths at the lane ports and at every port, whose budgets are in the constraints
     rows = []
     for name, data in sessions.items():
         for ports, check, slack, start, end in data["ports"]:
             rows.append([name, ports, check, slack, f"{start} -> {end}"])
     if rows:
-        print("\nWorst paths at the lane ports, in ps")
+        print("\nWorst paths at the ports, in ps")
         table(["session", "ports", "check", "slack", "path"], rows)
 
     # Paths inside each copy against the partition alone
