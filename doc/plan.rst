@@ -432,15 +432,30 @@ Two index words are in play at a time, and at most one word is dropped as
 late in a cycle. Between lines, words behind the last eligible unit, or
 behind the (frame, line, first pixel) of any video header, are dropped as
 late. A run that goes past the end of a packet continues into the next
-packet of the same line if the positions match. Indices past the end of a
-line become late at the next video header. Units outside the window do not
-consume indices. Because the lane latency is fixed, the parser never waits
-for a late word.
+packet of the same line if the positions match. Units outside the window do
+not consume indices. Because the lane latency is fixed, the parser never
+waits for a late word.
 
-Note a known limit of the link as built. When the window starts at a packet's
-first pixel and two or more index words are left over from the previous
-line, the next line's first word can be dropped as late. This happens only
-when runs extend past the end of the line.
+Units past the window's right edge never take an index, so an index of the
+current frame for a pixel beyond ``win_x1`` can never be used. With overlay
+enabled, a word in play whose next unused index is of the current frame and
+beyond ``win_x1`` is therefore dropped as late at once, without waiting for a
+unit or a video header. Its pixel is counted in the format of the last video
+packet parsed. The words that a run has left past the window's right edge are
+dropped in this way while the rest of the line passes, at one word every two
+cycles or faster, and never take a word of the next line. The next line's
+words are used from its first unit inside the window, whatever pixel the
+window starts on, when the next line's first video header reaches the parser
+(stage 2) at least 24 cycles after the previous line's last unit inside the
+window. That covers ten left-over words, the OSD queue's eight and the two in
+play.
+
+Indices for pixels past the end of a line but not beyond ``win_x1`` are found
+to be left over only at the next video header, where they are dropped as late
+one word a cycle. If the window starts at that packet's first pixel and two
+or more such words are left, the next line's first word can be dropped as
+late too. To avoid this, set ``win_x1`` to at most the last pixel of the line
+or end each run within the line.
 
 Audio replacement
 ~~~~~~~~~~~~~~~~~
@@ -468,11 +483,62 @@ have up to ten words more outstanding than the queue holds. A replacement of
 more than four words is never used, which matters only for input outside the
 link format.
 
-At one audio header the link drops at most one stale replacement and then
-uses the next. If two or more stale replacements stand ahead of the right
-one, the others are dropped in the following cycles and that packet is not
-replaced. This is a known limit of the design, and the bench does not reach
-it.
+Stale replacements
+^^^^^^^^^^^^^^^^^^
+
+A replacement that its packet does not use is stale from the cycle in which an
+audio header with its packet number, or a number up to 32767 ahead of it,
+reaches the parser, or from the cycle in which its last word enters the queue
+if that is later. Its packet has then passed or never arrived. With
+replacement enabled, the link drops every stale replacement in either slot,
+whole or not, in the cycle after it reaches the slot, or in the next cycle in
+which no audio header is being decided, and counts each one in
+``repl_dropped``. It pops the remaining words of a replacement dropped before
+it was whole and discards them. No audio header is needed for this, and a
+replacement that waits in a slot for its packet does not hold up the stale
+ones behind it, so the link keeps up with stale replacements that arrive in a
+burst. It drops at most one replacement a cycle and pops at most two words a
+cycle, and a stale replacement costs one cycle for its header and one for
+every two payload words.
+
+In time
+^^^^^^^
+
+Cycles count from h, the cycle in which the audio header's column is in the
+parser (stage 2), two cycles after its last character is on the ``dec_``
+pins. A replacement enters the queue in the first cycle in which the queue
+counts its last word. With replacement enabled, a packet is replaced when all
+of the following hold:
+
+* its replacement has the packet's number and length and enters the queue
+  no later than h - 20.
+* every replacement ahead of it in the queue or in a slot is stale by
+  h - 20, or is used by an earlier packet sent within the source's spacing of
+  audio packets (Packets).
+
+This covers the worst case of a full queue, with both slots holding stale
+replacements of four words and the queue holding seven stale replacements of
+one word ahead of a replacement of one word. The link replaces that packet
+when its header reaches the parser 17 cycles or more after the others all
+became stale, which leaves 3 cycles of margin. Because every stale replacement
+ahead of the packet's own entered the queue before it, a burst of replacements
+that were stale on arrival needs no margin beyond the first condition.
+
+A replacement whose last word enters the queue later than h + 2 is never
+used for its packet. It is stale on arrival and is dropped. Between h - 20
+and h + 2, and whenever the second condition fails, the packet may be
+replaced or pass unchanged, and a replacement that is not used is dropped as
+stale.
+
+A replacement for a packet that never reached the link, for example one lost
+in a hold, becomes stale only at the next audio header, so it can still stand
+ahead of that packet's own replacement in the slots. The packet is still
+replaced if exactly one such replacement stands directly ahead of its own and
+both meet the conditions above apart from its staleness. The first is then
+dropped and counted. With two or more such replacements ahead, the packet
+passes unchanged, because the packet's own replacement is still behind them
+in the queue. They and the packet's own replacement are then dropped as
+stale, and later packets are replaced by the rules above.
 
 Copy to the processor
 ~~~~~~~~~~~~~~~~~~~~~
