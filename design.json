@@ -89,8 +89,8 @@
       "+test=reset_sb",
       "+test=reset_offer",
       "+test=framing",
-      "+test=osd_timing",
-      "+test=config"
+      "+test=osd_timing,depth3_window,osd_leftover,deskew_overflow,splice_decisions",
+      "+test=config,counter_saturation,stale_replacements,stale_burst"
     ]
   },
   "spec": "doc/plan.rst",

@@ -121,6 +121,7 @@ class LinkSource:
         self.codewords = 0
         self.damage = []
         self.inserts = []
+        self.stalls = []
         self.packets = []
 
     def idle(self, count):
@@ -200,6 +201,28 @@ class LinkSource:
 
     def insert_gap(self, lane, codeword):
         self.inserts.append((lane, codeword))
+
+    def stall(self, lane, column, cycles):
+        # Hold one lane back from a column on, then let it catch up at two characters a cycle
+        self.stalls.append((lane, column, cycles))
+
+    def apply_stalls(self):
+        for lane, column, cycles in self.stalls:
+            chars = self.lanes[lane]
+            start = min(k for k, c in enumerate(chars)
+                        if c["column"] is not None and c["column"] >= column)
+            resume = chars[start]["cycle"] + cycles
+            previous = None
+            count = 0
+            for k in range(start, len(chars)):
+                cycle = max(chars[k]["cycle"], resume + (k - start) // 2)
+                if previous is not None:
+                    cycle = max(cycle, previous)
+                    if cycle == previous and count == 2:
+                        cycle += 1
+                count = count + 1 if cycle == previous else 1
+                previous = cycle
+                chars[k]["cycle"] = cycle
 
     def build(self):
         # Scramble, encode and damage each lane
@@ -406,16 +429,18 @@ class Run:
             source.build()
             count = max(len(c) + lag for c, lag in zip(source.lanes, source.lags))
             source.times = delivery.times(count)
-            last = max(last, source.times[-1])
+            for lane in range(4):
+                for k, char in enumerate(source.lanes[lane]):
+                    char["cycle"] = source.times[k + source.lags[lane]]
+            source.apply_stalls()
+            last = max([last] + [c[-1]["cycle"] for c in source.lanes if c])
         self.stream_end = last
         self.cycles = last + m.L + self.tail
         self.rx = [[(0, 0)] * 8 for _ in range(self.cycles)]
         for source in self.sources:
-            times = source.times
             column_cycles = {}
             for lane in range(4):
-                for k, char in enumerate(source.lanes[lane]):
-                    char["cycle"] = times[k + source.lags[lane]]
+                for char in source.lanes[lane]:
                     if char["column"] is not None:
                         column_cycles.setdefault(char["column"], []).append(char["cycle"])
                     lane_number = 4 * source.link + lane
@@ -564,6 +589,10 @@ class Run:
         lines.append("units substituted: %d" % model.substituted)
         lines.append("replacements used: %d, dropped: %d" % (model.repl_used, model.repl_dropped))
         lines.append("OSD words dropped late: %d" % model.osd_late)
+        events = model.decision_events
+        if events["stale"] or events["missing"]:
+            lines.append("splice decisions stale: %d, missing: %d" % (events["stale"],
+                                                                      events["missing"]))
         optional = [len(model.optional_copies[k]) for k in range(2)]
         lines.append("optional copies: main %d, zone-2 %d" % tuple(optional))
         lines.append("sideband words in: %d, expected out: %d" % (len(self.words), len(self.sbout)))

@@ -22,6 +22,31 @@ PARSE_SPREAD = 4
 SPAN_IN_TIME = 159
 SPAN_LATE = 175
 
+# Time splice decisions from the top's rx pins
+# A decision is on spl_* DECISION_LOOP cycles after the last character of its column is
+# on the top's pins, and read B takes a character READ_B cycles after it is on those pins,
+# using decisions that were on spl_* by the cycle before.
+DECISION_LOOP = 1 + DEC_LATENCY + TOP_LOOP
+READ_B = 1 + DEC_LATENCY + SPLICE_DEADLINE + 1
+SPLICE_QUEUE = 32
+STALE_WINDOW = 7
+STALE_DROPS = 2
+
+# Allow the first columns after a lock up to two more cycles through the link
+LOCK_EXTRA = 2
+LOCK_COLUMNS = 16
+
+# Discard from a deskew FIFO that holds this many characters
+DESKEW_FULL = 7
+
+# Bound the audio replacement timing around the header's parser cycle h
+REPLACE_BEFORE = 20
+REPLACE_NEVER = 2
+REPLACE_WORDS = 4
+
+# Give the link this long after a line's last unit inside the window to drop left-over words
+OSD_LEFTOVER_CYCLES = 24
+
 # Define control codes and scrambler seeds
 SR = 0x3C5A
 SSB = 0xC3A5
@@ -375,7 +400,8 @@ COUNTER_ADDRESSES = counter_addresses()
 
 class Character:
     __slots__ = ("lane", "cycle", "slot", "raw", "kind", "code", "body", "role", "codeword",
-                 "index", "key", "payload", "corrected", "splice", "tag")
+                 "index", "key", "payload", "corrected", "splice", "tag", "column_cycle",
+                 "after_lock")
 
     def __init__(self, lane, cycle, slot, raw):
         self.lane = lane
@@ -393,6 +419,8 @@ class Character:
         self.corrected = None
         self.splice = None
         self.tag = None
+        self.column_cycle = None
+        self.after_lock = False
 
 
 class Codeword:
@@ -536,11 +564,20 @@ def column_kind(char):
     return (char.role, None)
 
 
+def time_decisions(chars, popped):
+    # Note when each character's decision leaves, which waits for the whole column
+    last = max(c.cycle for c in chars)
+    for c in chars:
+        c.column_cycle = last
+        c.after_lock = popped < LOCK_COLUMNS
+
+
 def deskew(link, lanes, events):
     # Align the four lanes of one link character by character
     columns = []
     position = [0, 0, 0, 0]
     locked = False
+    popped = 0
     while True:
         if not locked:
             for i in range(4):
@@ -578,17 +615,40 @@ def deskew(link, lanes, events):
                     position[i] += 1
                 continue
             locked = True
+            popped = 0
+            time_decisions(heads, popped)
+            popped += 1
             columns.append(Column(link, heads, start=True))
             for i in range(4):
                 position[i] += 1
             continue
 
-        # Pop a column while locked
+        # Wait for a whole column while locked
         if any(position[i] >= len(lanes[i]) for i in range(4)):
             break
         chars = [lanes[i][position[i]] for i in range(4)]
+
+        # Unlock when a deskew FIFO fills while the column waits for its last lane
+        latest = max((c.cycle, c.slot) for c in chars)
+        full = []
+        for i in range(4):
+            held = [c for c in lanes[i][position[i] + 1:position[i] + 12]
+                    if (c.cycle, c.slot) <= latest]
+            if len(held) >= DESKEW_FULL:
+                full.append(held[DESKEW_FULL - 2].cycle)
+        if full:
+            column = Column(link, chars, mismatch=True)
+            column.time = max(min(full) + PARSE_DELAY, columns[-1].time if columns else 0)
+            columns.append(column)
+            events.append((link_counter(link, "unlock"), column.time - 12, column.time + 12))
+            locked = False
+            continue
+
+        # Pop the column
         for i in range(4):
             position[i] += 1
+        time_decisions(chars, popped)
+        popped += 1
         kinds = set(column_kind(c) for c in chars)
         if len(kinds) != 1:
             column = Column(link, chars, mismatch=True)
@@ -600,21 +660,6 @@ def deskew(link, lanes, events):
         if column.role == "control" and column.code in (SR, SSB):
             column.start = True
         columns.append(column)
-
-        # Keep decisions inside the splice deadline and the deskew FIFOs below full
-        cycles = [c.cycle for c in chars]
-        if max(cycles) - min(cycles) > SPLICE_DEADLINE - TOP_LOOP - 1:
-            raise ModelError("link %d: column at cycle %d spreads over %d cycles"
-                             % (link, max(cycles), max(cycles) - min(cycles)))
-        latest = max((c.cycle, c.slot) for c in chars)
-        for i in range(4):
-            held = 0
-            for c in lanes[i][position[i]:position[i] + 9]:
-                if (c.cycle, c.slot) <= latest:
-                    held += 1
-            if held > 6:
-                raise ModelError("link %d: deskew FIFO of lane %d near full at cycle %d"
-                                 % (link, i, latest[0]))
     return columns
 
 
@@ -639,7 +684,7 @@ class SbWord:
 
 class SbPacket:
     __slots__ = ("kind", "link", "words", "reset", "number", "length", "frame", "line", "pixel",
-                 "count", "word_index", "index")
+                 "count", "word_index", "index", "taken", "removed")
 
     def __init__(self, kind, header):
         self.kind = kind
@@ -648,6 +693,8 @@ class SbPacket:
         self.reset = header.reset
         self.word_index = 0
         self.index = 0
+        self.taken = False
+        self.removed = None
         data = header.data
         if kind == SB_REPLACE:
             self.number = (data >> 43) & 0xFFFF
@@ -921,6 +968,12 @@ class LinkParser:
         self.repl = [p for p in chip.packets
                      if p.kind == SB_REPLACE and p.link == link
                      and chip.core_owner(p.reset) == reset]
+        self.order = list(self.repl)
+        self.headers = []
+        self.never = []
+        self.last_inside = None
+        self.last_step = 1
+        self.leftover = 0
         self.parsing = False
         self.hold = False
         self.packet = None
@@ -932,6 +985,7 @@ class LinkParser:
 
     def step(self, column):
         time = column.time
+        self.slots(time)
 
         # Follow lock, super blocks and holds
         if column.mismatch:
@@ -958,6 +1012,7 @@ class LinkParser:
             self.header(value, column)
         else:
             self.payload(value, column)
+        self.drop_beyond(time)
 
     def frame_start(self, time):
         chip = self.chip
@@ -984,6 +1039,8 @@ class LinkParser:
             self.frame_start(time)
 
         # Prepare units of a video packet
+        if packet.type == TYPE_VIDEO:
+            self.last_step = 1 if packet.sampling < 2 else 2
         if packet.type == TYPE_VIDEO and packet.depth != 3:
             packet.unit = unit_layout(packet.sampling, packet.depth)[1]
             packet.units = packet.length * 64 // packet.unit
@@ -1053,7 +1110,8 @@ class LinkParser:
             if not self.inside(packet.line, pixel):
                 continue
             enabled = bool(self.active["ctrl"] & 1)
-            index = self.osd_index(time, packet.line, pixel, step, not enabled)
+            index = self.osd_index(time, packet, pixel, step, not enabled)
+            self.last_inside = (time, packet.line)
             if index is None or not enabled or index == self.active["key"]:
                 continue
             bits = palette_unit(self.active["palette"][index], packet.sampling, packet.depth,
@@ -1078,9 +1136,19 @@ class LinkParser:
                 c.splice = (value >> (48 - 16 * j)) & 0xFFFF
             position = span_end
 
-    def osd_index(self, time, line, pixel, step, dry):
+    def osd_index(self, time, packet, pixel, step, dry):
         chip = self.chip
+        line = packet.line
         unit = (self.frame, line, pixel)
+
+        # Give left-over words time to go before the first unit of a new line
+        if (self.leftover and self.last_inside is not None and self.last_inside[1] != line
+                and packet.time - self.last_inside[0] < OSD_LEFTOVER_CYCLES + PARSE_SPREAD):
+            raise ModelError("link %d: line %d starts %d cycles after words were left over at "
+                             "cycle %d" % (self.link, line, packet.time - self.last_inside[0],
+                                           self.last_inside[0]))
+        self.leftover = 0
+        behind = 0
         while self.osd:
             run = self.osd[0]
             header = run.words[0]
@@ -1106,10 +1174,48 @@ class LinkParser:
                 if run.index == 16:
                     self.next_word(run, time)
                 return index
+
+            # Drop a late word, and note the words left past the end of an earlier line
+            if position[0] == self.frame and position[1] < line:
+                behind += 1
+                if behind >= 2 and pixel == packet.pixel:
+                    raise ModelError("link %d: two words left past the end of line %d meet the "
+                                     "window at the first pixel of line %d at cycle %d"
+                                     % (self.link, position[1], line, time))
             chip.event(link_counter(self.link, "osd_late"), time)
             chip.osd_late += 1
             self.next_word(run, time)
         return None
+
+    def drop_beyond(self, time):
+        # Drop words of this frame whose next index lies past the window's right edge
+        chip = self.chip
+        if not self.active["ctrl"] & 1:
+            return
+        last = (self.active["win_x"] >> 16) & 0x3FFF
+        step = self.last_step
+        count = 0
+        while self.osd:
+            run = self.osd[0]
+            header = run.words[0]
+            word = run.words[1 + run.word_index]
+            pixel = run.pixel + (16 * run.word_index + run.index) * step
+            if run.frame != self.frame or pixel <= last:
+                return
+            if not (chip.present(header, time) and chip.present(word, time)):
+                return
+            early = word.arrival["opt"]
+            chip.events.append((link_counter(self.link, "osd_late"), early - 12,
+                                time + 2 * count + 16))
+            chip.osd_late += 1
+            self.leftover += 1
+            count += 1
+            chip.consume_between(word, early - 8, time + 2 * count + 8)
+            run.index = 0
+            run.word_index += 1
+            if run.word_index == run.count:
+                chip.consume_between(header, early - 8, time + 2 * count + 8)
+                self.osd.pop(0)
 
     def next_word(self, run, time):
         self.chip.consume(run.words[1 + run.word_index], time)
@@ -1119,35 +1225,136 @@ class LinkParser:
             self.chip.consume(run.words[0], time)
             self.osd.pop(0)
 
+    # Follow the replacement queue and the link's two slots
+    def entered(self, entry, bound):
+        return entry.words[-1].arrival.get(bound)
+
+    def stale_from(self, entry, headers):
+        # Give the header cycle and the arrival bound from which a replacement is stale
+        for cycle, number in headers:
+            if (number - entry.number) % 65536 < 32768:
+                return cycle, self.entered(entry, "pess"), self.entered(entry, "opt")
+        return None
+
+    def slots(self, time):
+        # Take whole replacements into the two slots and drop stale ones there
+        chip = self.chip
+        enabled = bool(self.active["ctrl"] & 2)
+        while True:
+            for entry in self.repl[:2]:
+                if entry.taken:
+                    continue
+                if not all(chip.present(w, time) for w in entry.words):
+                    break
+                entry.taken = True
+                index = self.order.index(entry)
+                free = self.order[index - 2].removed if index >= 2 else 0
+                early = max(self.entered(entry, "opt"), free if free is not None else time)
+                for w in entry.words:
+                    chip.consume_between(w, early - 8, time + 8)
+            dropped = False
+            for entry in self.repl[:2]:
+                stale = self.stale_from(entry, self.headers)
+                if enabled and entry.taken and stale is not None and max(stale[0], stale[1]) <= time:
+                    self.drop(entry, max(stale[0], stale[2]), time)
+                    dropped = True
+                    break
+            if not dropped:
+                return
+
+    def drop(self, entry, early, time):
+        chip = self.chip
+        self.repl.remove(entry)
+        entry.removed = early
+        for w in entry.words:
+            chip.consume_between(w, early - 8, time + 8)
+        chip.events.append((link_counter(self.link, "repl_dropped"), early - 12, time + 30))
+        chip.repl_dropped += 1
+
+    def close(self, time):
+        # Drop what became stale after the last header, and check what was left out
+        self.slots(time)
+        chip = self.chip
+        for entry, cycle in self.never:
+            if self.entered(entry, "opt") <= cycle + REPLACE_NEVER + PARSE_SPREAD:
+                raise ModelError("link %d: replacement %d may enter the queue in time for its "
+                                 "packet at cycle %d" % (self.link, entry.number, cycle))
+
     def replacement(self, time, number, length, dry):
         chip = self.chip
-        while self.repl:
-            entry = self.repl[0]
+        cycle = time - 1
+        self.slots(time)
+
+        # Find the packet's own replacement and the replacements ahead of it
+        ahead = []
+        own = None
+        for entry in self.repl:
             gap = (number - entry.number) % 65536
+            if gap == 0 and entry.length == length and length <= REPLACE_WORDS:
+                own = entry
+                break
             if gap >= 32768:
-                return None
-            present = [chip.present(w, time) for w in entry.words]
-            if not all(present):
-                if any(present):
-                    raise ModelError("link %d: replacement %d partly queued at cycle %d"
-                                     % (self.link, entry.number, time))
-                chip.absent_checks.append((entry.words[0], time))
-                return None
-            if dry:
+                break
+            ahead.append(entry)
+        if own is None:
+            for entry in self.repl[len(ahead):]:
+                if entry.number == number and entry.length == length:
+                    raise ModelError("link %d: replacement %d stands behind one for a later packet"
+                                     % (self.link, number))
+        earlier = list(self.headers)
+        self.headers.append((cycle, number))
+        touched = [e for e in ahead + ([own] if own else [])
+                   if all(chip.present(w, time) for w in e.words)]
+        if dry:
+            if touched:
                 raise ModelError("link %d: replacement %d would be taken at cycle %d while "
-                                 "replacement is off" % (self.link, entry.number, time))
-            for w in entry.words:
-                chip.check_present(w, time)
-                chip.consume(w, time)
-            self.repl.pop(0)
-            if gap != 0 or entry.length != length:
-                chip.event(link_counter(self.link, "repl_dropped"), time)
-                chip.repl_dropped += 1
-                continue
-            chip.event(link_counter(self.link, "repl_used"), time)
-            chip.repl_used += 1
-            return [w.data for w in entry.words[1:]]
-        return None
+                                 "replacement is off" % (self.link, touched[0].number, time))
+            return None
+
+        # Judge the packet's own replacement by when it entered and what stands ahead of it
+        used = False
+        if own is not None:
+            enter = self.entered(own, "pess")
+            if enter is not None and enter <= cycle - REPLACE_BEFORE - PARSE_SPREAD:
+                lost = []
+                for entry in ahead:
+                    stale = self.stale_from(entry, earlier)
+                    if stale is None:
+                        lost.append(entry)
+                    elif (stale[0] > cycle - REPLACE_BEFORE
+                          or stale[1] > cycle - REPLACE_BEFORE - PARSE_SPREAD):
+                        raise ModelError("link %d: replacement %d ahead of packet %d's is stale "
+                                         "too late to know the outcome at cycle %d"
+                                         % (self.link, entry.number, number, time))
+                if not lost or (len(lost) == 1 and lost[0] is ahead[-1]):
+                    used = True
+                elif len(lost) == 1:
+                    raise ModelError("link %d: replacement %d of a lost packet is not directly "
+                                     "ahead of packet %d's" % (self.link, lost[0].number, number))
+            else:
+                if self.entered(own, "opt") is None:
+                    self.never.append((own, cycle))
+                elif self.entered(own, "opt") <= cycle + REPLACE_NEVER + PARSE_SPREAD:
+                    raise ModelError("link %d: replacement %d enters the queue near its packet "
+                                     "at cycle %d" % (self.link, number, time))
+                own = None
+
+        # Drop every replacement ahead, then use or drop the packet's own
+        for entry in ahead:
+            stale = self.stale_from(entry, self.headers)
+            self.drop(entry, max(stale[0], stale[2] if stale[2] is not None else cycle), time)
+        if own is None:
+            return None
+        if not used:
+            self.drop(own, cycle, time)
+            return None
+        self.repl.remove(own)
+        own.removed = time - 8
+        for w in own.words:
+            chip.consume(w, time)
+        chip.event(link_counter(self.link, "repl_used"), time)
+        chip.repl_used += 1
+        return [w.data for w in own.words[1:]]
 
 
 def reset_windows(ctl, bit):
@@ -1252,9 +1459,12 @@ class ChipModel:
                              % (word.index, time, word.arrival["pess"]))
 
     def consume(self, word, time):
-        self.pess.consume(word, time + 8)
-        self.opt.consume(word, time - 8)
-        self.copy_bound.add_priority(time + 18)
+        self.consume_between(word, time - 8, time + 8)
+
+    def consume_between(self, word, early, late):
+        self.pess.consume(word, late)
+        self.opt.consume(word, early)
+        self.copy_bound.add_priority(late + 10)
         self.pess.extend()
         self.opt.extend()
 
@@ -1311,6 +1521,7 @@ class ChipModel:
     def run(self):
         self.front_end()
         self.link_layer()
+        self.splice_queues()
         self.finish_checks()
         tx = self.transmit()
         return tx, self.sbout_lines()
@@ -1371,16 +1582,93 @@ class ChipModel:
         for time, kind, link, _, reset, column in schedule:
             self.sideband_until(time)
             if column is None:
+                for parser in parsers:
+                    parser.close(time)
                 self.registers = {}
                 parsers = [LinkParser(self, 0, reset), LinkParser(self, 1, reset)]
                 continue
             parsers[link].step(column)
         self.sideband_until(float(self.cycles))
+        for parser in parsers:
+            parser.close(float(self.cycles))
         for word in self.words:
             if "pess" not in word.arrival or "opt" not in word.arrival:
                 raise ModelError("sideband word %d is never offered" % word.index)
             if word.arrival["pess"] > self.cycles - 150:
                 raise RunTooShort("sideband word %d may arrive after the run ends" % word.index)
+
+    def splice_queues(self):
+        # Follow every lane's splice queue, once as planned and once with the first columns
+        # after a lock late by LOCK_EXTRA, and require one outcome
+        self.decision_events = {"stale": 0, "missing": 0}
+        asserts = [a for a, r in self.core_resets[1:]]
+        for epoch in self.epochs:
+            for lane in range(8):
+                chars = [c for c in epoch[lane] if c.tag is not None]
+                if not chars:
+                    continue
+                following = [a for a in asserts if a > chars[0].cycle]
+                end = following[0] if following else 1 << 40
+                plain = self.splice_queue(lane, chars, end, 0)
+                slow = self.splice_queue(lane, chars, end, LOCK_EXTRA)
+                if plain != slow:
+                    raise ModelError("lane %d: splice decisions near cycle %d are in time or late "
+                                     "depending on the link's first columns after a lock"
+                                     % (lane, chars[0].cycle))
+                stale, missing = plain
+                for time in stale:
+                    self.events.append((lane_counter(lane, "stale"), time - 12, time + 12))
+                    self.decision_events["stale"] += 1
+                for char in missing:
+                    self.events.append((lane_counter(lane, "missing"), char.cycle + READ_B - 12,
+                                        char.cycle + READ_B + 12))
+                    self.decision_events["missing"] += 1
+                    char.splice = None
+
+    def splice_queue(self, lane, chars, end, extra):
+        # Push each decision as it leaves the top, in the lane's character order
+        pushes = []
+        leaves = 0
+        for char in chars:
+            base = char.column_cycle if char.column_cycle is not None else char.cycle
+            leaves = max(leaves, base + DECISION_LOOP + (extra if char.after_lock else 0))
+            pushes.append((leaves, char))
+
+        # Let read B take each cycle's characters in slot order
+        queue = []
+        stale = []
+        missing = []
+        following = 0
+        index = 0
+        while index < len(chars):
+            cycle = chars[index].cycle
+            taken = []
+            while index < len(chars) and chars[index].cycle == cycle:
+                taken.append(chars[index])
+                index += 1
+            read = cycle + READ_B
+            if read >= end:
+                break
+            while following < len(pushes) and pushes[following][0] <= read - 1:
+                queue.append(pushes[following][1])
+                following += 1
+                if len(queue) > SPLICE_QUEUE - 2:
+                    raise ModelError("lane %d: splice queue nearly full at cycle %d"
+                                     % (lane, read))
+            drops = 0
+            for char in taken:
+                while (queue and drops < STALE_DROPS
+                       and 1 <= (char.tag - queue[0].tag) % 16 <= STALE_WINDOW):
+                    queue.pop(0)
+                    stale.append(read)
+                    drops += 1
+                if queue and queue[0].tag == char.tag:
+                    if queue.pop(0) is not char:
+                        raise ModelError("lane %d: a decision would be used for another "
+                                         "character with its tag at cycle %d" % (lane, read))
+                else:
+                    missing.append(char)
+        return stale, missing
 
     def finish_checks(self):
         # Check that absent words stay absent

@@ -6,7 +6,7 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import frl_model as m
-from case_builder import (Delivery, Run, audio, dsc, edge_distance, gap, metadata, phase_cycle,
+from case_builder import (Delivery, Run, SourcePacket, audio, dsc, edge_distance, gap, metadata, phase_cycle,
                           random_words, reserved, sideband_phase, video)
 
 MAIN = 0
@@ -970,6 +970,465 @@ part and takes the activity for power.
 
 
 
+def reserved_depth(rng, line, pixel, length, sampling, frame_start=False):
+    # Build a video packet of component depth 3, which has no unit size
+    header = ((m.TYPE_VIDEO << 60) | (length << 48) | (line << 36) | (pixel << 22)
+              | (sampling << 20) | (3 << 18) | (int(frame_start) << 16))
+    packet = SourcePacket("video", header, random_words(rng, length))
+    packet.line = line
+    packet.pixel = pixel
+    packet.sampling = sampling
+    packet.depth = 3
+    return packet
+
+
+def run_depth3_window():
+    run = Run("depth3_window", 1414, """
+Video of component depth 3 inside the overlay window. Both links have overlay
+on over lines 1 to 8 and pixels 0 to 255. Main line 1 (RGB 8-bit) is replaced
+from its run. Line 2 is a depth-3 RGB packet with no run of its own, while the
+run for line 3 waits at the head of the queue, so nothing of line 2 changes.
+Line 3 opens with a depth-3 YCbCr 4:2:2 packet over pixels 0 to 31 and goes
+on with an 8-bit 4:2:2 packet from pixel 64, whose run is used. A run for
+line 1 at pixel 200, past the end of that line, is dropped as late. A depth-3
+4:2:0 header then starts frame 2, which loads a new colour table written
+between the frames, and line 2 of frame 2 takes its colours from it. Zone-2
+interleaves depth-3 lines in every sampling with 10 and 12-bit lines, each
+with a run of its own from the packet's first pixel, so indices stand ready
+for the depth-3 units, which are still never replaced. Zone-2's osd_late is
+not read, because the specification leaves open whether a depth-3 packet
+takes or leaves the indices of its line.
+""")
+    rng = run.rng
+    main = run.link([0, 1, 2, 1], Delivery(rng))
+    zone = run.link([1, 0, 2, 2], Delivery(rng))
+
+    # Lay out main's two frames
+    setup_block(main, rng)
+    first = video(rng, 1, 0, 40)
+    blank = reserved_depth(rng, 2, 0, 12, 0)
+    opening = reserved_depth(rng, 3, 0, 4, 2)
+    rest = video(rng, 3, 64, 40, sampling=2)
+    start = reserved_depth(rng, 0, 0, 3, 3, frame_start=True)
+    later = video(rng, 2, 0, 24)
+    fill_blocks(main, [first, gap(rng, 60), blank, gap(rng, 60), opening, rest, gap(rng, 520),
+                       start, gap(rng, 40), later, gap(rng, 20)], codewords=3)
+    main.tail(2)
+
+    # Lay out zone-2's lines
+    setup_block(zone, rng)
+    formats = [(0, 3), (1, 1), (2, 3), (0, 2), (3, 3), (3, 1), (1, 3)]
+    zone_lines = []
+    packets = []
+    for number, (sampling, depth) in enumerate(formats):
+        line = number + 1
+        if depth == 3:
+            packet = reserved_depth(rng, line, 0, 9, sampling)
+        else:
+            packet = video(rng, line, 0, 30, sampling, depth)
+        zone_lines.append(packet)
+        packets += [packet, gap(rng, 50)]
+    fill_blocks(zone, packets, codewords=3)
+    zone.tail(2)
+    run.place()
+
+    # Configure both links
+    run.configure(20, MAIN, 0x1, (0, 255, 1, 8), key=9, palette=palette(rng))
+    run.configure(20, ZONE, 0x1, (0, 255, 1, 8), key=9, palette=palette(rng))
+    between = run.packet_time(rest) + 250
+    if between + 400 > run.packet_time(start):
+        raise ValueError("no room to write the colour table between main's frames")
+    for entry, value in palette(rng).items():
+        run.write(between, m.LINK_BASES[MAIN] + 0x10 + entry, value)
+
+    # Feed main's runs, the run past the end of line 1 behind line 1's own
+    need = run.unit_time(first, 0)
+    run.osd(100, MAIN, 1, 1, 0, osd_indices(rng, 32, key=9, key_share=0.1), need=need)
+    run.osd(100, MAIN, 1, 1, 200, osd_indices(rng, 16), need=need + 1)
+    need = run.unit_time(rest, 0)
+    run.osd(100, MAIN, 1, 3, 64, osd_indices(rng, 16), need=need)
+    need = run.unit_time(later, 0)
+    run.osd(between, MAIN, 2, 2, 0, osd_indices(rng, 16, key=9, key_share=0.1), need=need)
+
+    # Feed zone-2's runs, one word for each depth-3 line
+    for packet in zone_lines:
+        step = 1 if packet.sampling < 2 else 2
+        if packet.depth == 3:
+            need = run.packet_time(packet, 1)
+            run.osd(max(100, need - 900), ZONE, 1, packet.line, 0, osd_indices(rng, 16),
+                    need=need)
+            continue
+        need = run.unit_time(packet, 0)
+        run.osd(max(100, need - 900), ZONE, 1, packet.line, 0,
+                osd_indices(rng, 16 if step == 2 else 30, key=9, key_share=0.1), need=need)
+    end = run.stream_end + m.PARSE_DELAY + 60
+    read_all(run, end, lanes=(), links=(MAIN,), link_names=("osd_late", "frames"))
+    read_all(run, end, lanes=(), links=(ZONE,), link_names=("frames",))
+    return run
+
+
+def quiet_after(run, source, column, cycles):
+    # Stop the link's delivery for some cycles after lane 0's character of a column
+    delivery = run.deliveries[source.link]
+    times = delivery.times(len(source.columns) + max(source.lags))
+    start = times[column] + 1
+    delivery.quiet.append((start, start + cycles - 1))
+    return start
+
+
+def run_splice_decisions():
+    run = Run("splice_decisions", 1515, """
+Splice decisions that come late. The top returns a decision when the last
+character of its column is in, so a lane whose character came well before the
+others gets its decision after read B has passed that character. The main
+link runs with lane skews of 0 to 3 characters and stops delivering for 20
+cycles three times, after lane 0's character of a column: in a gap packet, in
+the third column of a replaced audio packet and inside the overlay window.
+The characters of lanes 0 to 2 before each stop find no decision, so those
+symbols keep their payload while lane 3 of the same columns is replaced, and
+their decisions come stale and are dropped, at most two a cycle, so that some
+of the characters after the stop miss theirs too. Zone-2 runs lane 0 four
+characters ahead of the others and stops once inside a codeword's parity.
+Every lane's stale and missing counters are read at the end.
+""")
+    rng = run.rng
+    main = run.link([0, 1, 2, 3], Delivery(rng))
+    zone = run.link([0, 4, 4, 4], Delivery(rng, rate=0.75))
+
+    # Lay out main: a gap packet, a replaced audio packet and a line in the window
+    setup_block(main, rng)
+    filler = gap(rng, 60)
+    sound = audio(rng, 4000)
+    picture = video(rng, 1, 0, 48)
+    main.block(m.SSB, 2, [gap(rng, 10), filler, gap(rng, 20), sound, gap(rng, 30), picture,
+                          gap(rng, 20)])
+    main.block(m.SSB, 1, [gap(rng, 40), audio(rng, 4001), gap(rng, 20)])
+    main.tail(2)
+
+    # Lay out zone-2 with a stop in a parity run
+    setup_block(zone, rng)
+    codewords = zone.block(m.SSB, 2, [gap(rng, 150)])
+    zone.tail(2)
+
+    # Place the stops
+    stops = [quiet_after(run, main, filler.columns[30], 20)]
+    stops.append(quiet_after(run, main, sound.columns[3], 20))
+    stops.append(quiet_after(run, main, picture.columns[4], 20))
+    parity = [n for n, c in enumerate(zone.columns) if c[0] == "parity" and c[1] == codewords[0]]
+    stops.append(quiet_after(run, zone, parity[1], 20))
+    run.place()
+
+    # Replace both audio packets and feed the window
+    run.configure(20, MAIN, 0x3, (0, 63, 1, 1), key=9, palette=palette(rng))
+    for packet in [p for p in main.packets if p.kind == "audio"]:
+        run.replace(100, MAIN, packet.number, random_words(rng, 4), need=run.packet_time(packet))
+    run.osd(100, MAIN, 1, 1, 0, osd_indices(rng, 48), need=run.unit_time(picture, 0))
+    read_all(run, run.stream_end + m.PARSE_DELAY + 60, lane_names=("stale", "missing"),
+             link_names=("unlock", "osd_late", "repl_used", "repl_dropped"))
+    run.figures.append("deliveries stop for 20 cycles from cycles %s" % ", ".join(
+        str(s) for s in stops))
+    return run
+
+
+def run_deskew_overflow():
+    run = Run("deskew_overflow", 1616, """
+Deskew FIFO overflow. Both links are locked with replacement and overlay on
+when one link's lanes stop in a run of 24 GAP columns between two codewords.
+On main lane 3 stops for 18 cycles, so the FIFOs of lanes 0 to 2 fill, and on
+zone-2 lanes 0 to 2 stop, so lane 3's FIFO fills. Each link unlocks, counts
+it once, and splices nothing up to its next SSB (main) or SR (zone-2), while
+the stopped lanes catch up at two characters a cycle. In between, an audio
+packet with a queued replacement passes unchanged, and a frame start header
+is not seen, so no FRAME word is sent and the OSD run for the next frame's
+line 1 waits in the queue. After the relock the next audio packet is
+replaced, the unused replacement is dropped as stale, and the next frame
+start uses the waiting run.
+""")
+    rng = run.rng
+    main = run.link([0, 1, 1, 2], Delivery(rng))
+    zone = run.link([1, 0, 2, 1], Delivery(rng))
+    sounds = {}
+    lines = {}
+    for source in (main, zone):
+        link = source.link
+        number = 700 + 100 * link
+        setup_block(source, rng)
+        lost = audio(rng, number)
+        block = source.block(m.SSB, 3, [gap(rng, 150), lost, gap(rng, 20),
+                                        video(rng, 0, 0, 8, frame_start=True),
+                                        gap(rng, 40)], gaps={1: 24})
+        kept = audio(rng, number + 1)
+        line = video(rng, 1, 0, 32)
+        source.block(m.SSB if link == MAIN else m.SR, 2,
+                     [gap(rng, 20), kept, gap(rng, 20), video(rng, 0, 0, 8, frame_start=True),
+                      gap(rng, 10), line, gap(rng, 20)])
+        source.tail(2)
+        sounds[link] = (lost, kept)
+        lines[link] = line
+        stop = [n for n, c in enumerate(source.columns)
+                if c[0] == "control" and c[1] == m.GAP and n > block[0]][0]
+        for lane in ((3,) if link == MAIN else (0, 1, 2)):
+            source.stall(lane, stop, 18)
+    run.place()
+
+    # Replace both audio packets of each link and feed line 1 of frame 2
+    for link in (MAIN, ZONE):
+        run.configure(20, link, 0x3, (0, 63, 1, 1), key=9, palette=palette(rng))
+        for sound in sounds[link]:
+            run.replace(100, link, sound.number, random_words(rng, 4),
+                        need=run.packet_time(sound))
+        run.osd(100, link, 2, 1, 0, osd_indices(rng, 32), need=run.unit_time(lines[link], 0))
+    read_all(run, run.stream_end + m.PARSE_DELAY + 60, lanes=(), link_names=(
+        "unlock", "osd_late", "repl_used", "repl_dropped", "frames"))
+    return run
+
+
+def violation_character(rng):
+    # Draw a character that is neither data nor a control code
+    while True:
+        raw = (rng.choice((0, 3)) << 16) | rng.getrandbits(16)
+        if m.decode_character(raw)[0] == "violation":
+            return raw
+
+
+def run_counter_saturation():
+    run = Run("counter_saturation", 1717, """
+Counter saturation. Every lane receives two code violations a cycle, unframed,
+for 32,767 cycles, so each code violation counter reads 0xFFFE. In one more
+cycle lanes 0 to 3 receive two violations (65,536, which saturates) and lanes
+4 to 7 one (65,535, exactly the top), and all read 0xFFFF. After another 400
+cycles of two violations a cycle they still read 0xFFFF. Each counter is then
+cleared and lane n receives n + 1 more violations, which it must count from
+zero. The lanes pause between the phases so that every read sees a settled
+value.
+""")
+    rng = run.rng
+    start = 20
+    phases = [[2] * 8] * 32767 + [None] * 600
+    phases += [[2, 2, 2, 2, 1, 1, 1, 1]] + [None] * 600
+    phases += [[2] * 8] * 400 + [None] * 600
+    cleared = len(phases)
+    phases += [None] * 300
+    phases += [[1 if lane >= step else 0 for lane in range(8)] for step in range(8)]
+    phases += [None] * 400
+    run.stream_end = start + len(phases)
+    run.cycles = run.stream_end + m.L + run.tail
+    run.rx = [[(0, 0)] * 8 for _ in range(run.cycles)]
+    for offset, counts in enumerate(phases):
+        if counts is None:
+            continue
+        line = []
+        for count in counts:
+            data = 0
+            for slot in range(count):
+                data |= violation_character(rng) << (18 * slot)
+            line.append(((1 << count) - 1, data))
+        run.rx[start + offset] = line
+
+    # Read every lane's code violation counter after each phase
+    ends = [start + 32767, start + 32767 + 601, start + 32767 + 1202 + 400,
+            start + len(phases)]
+    for phase, end in enumerate(ends):
+        for lane in range(8):
+            if phase == 3:
+                run.write(start + cleared, m.lane_counter(lane, "violation"), 0)
+            run.read(end + 100, m.lane_counter(lane, "violation"))
+    run.figures.append("phases end at cycles %s" % ", ".join(str(e) for e in ends))
+    return run
+
+
+def header_spacing(source, delivery, earlier, later, cycles):
+    # Let a later packet's header column complete exactly so many cycles after an earlier one's
+    lag = max(source.lags)
+    delivery.spread(earlier.columns[0] + lag, later.columns[0] + lag, cycles)
+
+
+def run_stale_replacements():
+    run = Run("stale_replacements", 1818, """
+Stale replacements ahead of the right one, at the bounds that the link
+meets. Both links have replacement on. In the first episode each link uses a
+replacement for audio packet 1000 and then takes replacements for packets
+1001 to 1009, which never arrive: the slots hold two of four words and the
+queue holds, on main, seven of one word ahead of the one-word replacement for
+packet 1011, and on zone-2 five of one word ahead of the four-word one. Audio
+packet 1010, which has none, makes them all stale at once, and the header of
+packet 1011 reaches the parser exactly 20 cycles later. In the second
+episode a slot holds the replacement for packet 2009 while replacements for
+packets 2001 to 2007, which never arrive, fill the queue behind it, ahead of
+the replacement for packet 2010. Packet 2008 makes them stale 20 cycles
+before the header of packet 2010, which follows packet 2009 back to back.
+Packets 1011, 2009 and 2010 must be replaced and every stale replacement
+counted as dropped.
+""")
+    rng = run.rng
+    deliveries = [Delivery(rng), Delivery(rng)]
+    main = run.link([0, 1, 2, 1], deliveries[0])
+    zone = run.link([1, 0, 1, 2], deliveries[1])
+    episodes = {}
+    for source in (main, zone):
+        link = source.link
+        length = 1 if link == MAIN else 4
+        setup_block(source, rng)
+        first = audio(rng, 1000)
+        passing = audio(rng, 1010)
+        target = audio(rng, 1011, length)
+        source.block(m.SSB, 6, [gap(rng, 40), first, gap(rng, 420), passing, gap(rng, 7),
+                                target, gap(rng, 40)])
+        before = audio(rng, 2000)
+        lost = audio(rng, 2008)
+        held = audio(rng, 2009)
+        last = audio(rng, 2010, length)
+        source.block(m.SSB, 7, [gap(rng, 150), before, gap(rng, 300), lost, gap(rng, 17), held,
+                                last, gap(rng, 120)])
+        source.tail(2)
+        episodes[link] = (first, passing, target, before, lost, held, last)
+        header_spacing(source, deliveries[link], passing, target, 20)
+        header_spacing(source, deliveries[link], lost, last, 20)
+    run.place()
+
+    # Queue both episodes' replacements well ahead of their packets
+    for link in (MAIN, ZONE):
+        first, passing, target, before, lost, held, last = episodes[link]
+        run.configure(20, link, 0x2)
+        need = run.packet_time(first)
+        run.replace(100, link, 1000, random_words(rng, 4), need=need)
+        stale = [4, 4] + [1] * (7 if link == MAIN else 5)
+        for number, length in enumerate(stale):
+            run.replace(100, link, 1001 + number, random_words(rng, length),
+                        need=need + 1 + number)
+        run.replace(100, link, 1011, random_words(rng, target.length), need=need + 20)
+        need = run.packet_time(before)
+        earliest = run.packet_time(target) + 100
+        run.replace(earliest, link, 2000, random_words(rng, 4), need=need)
+        run.replace(earliest, link, 2009, random_words(rng, 4), need=need + 1)
+        for number in range(7 if link == MAIN else 5):
+            run.replace(earliest, link, 2001 + number, random_words(rng, 1), need=need + 2 + number)
+        run.replace(earliest, link, 2010, random_words(rng, last.length), need=need + 20)
+    read_all(run, run.stream_end + m.PARSE_DELAY + 60, lanes=(),
+             link_names=("repl_used", "repl_dropped"))
+    for link in (MAIN, ZONE):
+        first, passing, target, before, lost, held, last = episodes[link]
+        run.figures.append("%s: header of packet 1011 %d cycles after packet 1010's, 2010 %d "
+                           "cycles after 2008's" % (
+                               "main" if link == MAIN else "zone-2",
+                               run.packet_time(target) - run.packet_time(passing),
+                               run.packet_time(last) - run.packet_time(lost)))
+    return run
+
+
+def run_stale_burst(lead=104):
+    run = Run("stale_burst", 1919, """
+A burst of stale replacements just before the audio header. Both links have
+replacement on. Audio packet 3000 is replaced, and the replacement for packet
+3001 then waits in a slot. Just before packets 3001 and 3002, which come back
+to back, the processor sends replacements for packets 2993 to 2999, which are
+stale on arrival, and then the replacement for packet 3002, whose last word
+enters the queue no later than 20 cycles before that packet's header reaches
+the parser. On main the burst is seven replacements of one word, on zone-2
+two of four words and two of one word. The link must drop the burst while the
+replacement for packet 3001 waits, and replace packets 3001 and 3002.
+""")
+    rng = run.rng
+    main = run.link([0, 2, 1, 1], Delivery(rng))
+    zone = run.link([2, 0, 1, 0], Delivery(rng))
+    episodes = {}
+    for source in (main, zone):
+        setup_block(source, rng)
+        before = audio(rng, 3000)
+        held = audio(rng, 3001)
+        last = audio(rng, 3002, 1)
+        wait = 350 if source.link == MAIN else 440
+        source.block(m.SSB, 7, [gap(rng, 60), before, gap(rng, wait), held, last, gap(rng, 60)])
+        source.tail(2)
+        episodes[source.link] = (before, held, last)
+    run.place()
+
+    # Send the burst so that the last replacement enters just in time
+    for link in (MAIN, ZONE):
+        before, held, last = episodes[link]
+        run.configure(20, link, 0x2)
+        need = run.packet_time(before)
+        run.replace(100, link, 3000, random_words(rng, 4), need=need)
+        run.replace(100, link, 3001, random_words(rng, 4), need=need + 1)
+        header = run.packet_time(last) - 1
+        burst = [1] * 7 if link == MAIN else [4, 4, 1, 1]
+        for number, length in enumerate(burst):
+            run.replace(header - lead, link, 2993 + number, random_words(rng, length),
+                        order=header - lead + number)
+        run.replace(header - lead, link, 3002, random_words(rng, last.length),
+                    order=header - lead + len(burst))
+    read_all(run, run.stream_end + m.PARSE_DELAY + 60, lanes=(),
+             link_names=("repl_used", "repl_dropped"))
+    return run
+
+
+def run_osd_leftover():
+    run = Run("osd_leftover", 2020, """
+OSD words left over past the window's right edge. Both links have overlay on
+with a window from pixel 0, the first pixel of every line's packet, to pixel
+15. On main each of four lines of 64 pixels has three runs of seven words,
+for pixels 0 to 335, so one word is used and twenty are left over past the
+window, past the end of the line and ahead of the next line's run, as many
+at a time as the OSD queue and the two words in play hold. Zone-2 sends
+lines of 16 pixels in pairs. The first line of a pair has a run of five
+words, four of them left over, and the second line's run of one word waits
+in the queue behind them, while the second line's header reaches the parser
+28 cycles after the first line's last unit inside the window. The left-over
+words are dropped as late, and every line's first word is used from its
+first unit.
+""")
+    rng = run.rng
+    deliveries = [Delivery(rng), Delivery(rng)]
+    main = run.link([0, 1, 1, 2], deliveries[0])
+    zone = run.link([1, 0, 2, 0], deliveries[1])
+    lines = {MAIN: [], ZONE: []}
+    setup_block(main, rng, codewords=4, padding=330)
+    packets = []
+    for line in range(1, 5):
+        packet = video(rng, line, 0, 64)
+        lines[MAIN].append(packet)
+        packets += [packet, gap(rng, 450)]
+    fill_blocks(main, packets, codewords=5)
+    main.tail(2)
+    setup_block(zone, rng, codewords=4, padding=330)
+    packets = []
+    pairs = []
+    for pair in range(3):
+        first = video(rng, 2 * pair + 1, 0, 16)
+        second = video(rng, 2 * pair + 2, 0, 16)
+        lines[ZONE] += [first, second]
+        pairs.append((first, second))
+        packets += [first, gap(rng, 16), second, gap(rng, 420)]
+    fill_blocks(zone, packets, codewords=4)
+    zone.tail(2)
+
+    # Let the second line's header follow the first line's last unit inside the window by 28
+    # cycles
+    lag = max(zone.lags)
+    for first, second in pairs:
+        deliveries[ZONE].spread(first.columns[-1] + lag, second.columns[0] + lag, 28)
+    run.place()
+
+    run.configure(20, MAIN, 0x1, (0, 15, 1, 8), key=9, palette=palette(rng))
+    run.configure(20, ZONE, 0x1, (0, 15, 1, 8), key=9, palette=palette(rng))
+    for packet in lines[MAIN]:
+        need = run.unit_time(packet, 0)
+        for part in range(3):
+            run.osd(max(100, need - 900), MAIN, 1, packet.line, 112 * part,
+                    osd_indices(rng, 112), order=max(30, need - 700) + part)
+    for first, second in pairs:
+        need = run.unit_time(first, 0)
+        run.osd(max(100, need - 900), ZONE, 1, first.line, 0, osd_indices(rng, 80),
+                order=max(30, need - 800))
+        run.osd(max(100, need - 900), ZONE, 1, second.line, 0, osd_indices(rng, 16),
+                order=max(30, need - 800) + 1)
+    read_all(run, run.stream_end + m.PARSE_DELAY + 60, lanes=(), link_names=("osd_late",
+                                                                             "frames"))
+    for first, second in pairs:
+        run.figures.append("zone-2 line %d header %d cycles after line %d's last unit" % (
+            second.line, run.packet_time(second) - run.unit_time(first, 15), first.line))
+    return run
+
 RUNS = [
     ("workload", run_workload),
     ("errors", run_errors),
@@ -983,6 +1442,13 @@ RUNS = [
     ("framing", run_framing),
     ("osd_timing", run_osd_timing),
     ("config", run_config),
+    ("depth3_window", run_depth3_window),
+    ("splice_decisions", run_splice_decisions),
+    ("deskew_overflow", run_deskew_overflow),
+    ("counter_saturation", run_counter_saturation),
+    ("stale_replacements", run_stale_replacements),
+    ("stale_burst", run_stale_burst),
+    ("osd_leftover", run_osd_leftover),
 ]
 
 

@@ -120,6 +120,14 @@ module kankan_frl_tb;
   logic [71:0] sideband_out_memory [MAX_SIDEBAND_WORDS];
 
   string test_name;
+  string case_names [$];
+  int case_index;
+  int align_cycles;
+  int core_edge;
+  realtime deadline;
+  int run_worst_latency;
+  int run_best_latency;
+  bit run_failed;
   realtime core_period;
   realtime core_high;
   int run_cycles;
@@ -831,15 +839,15 @@ module kankan_frl_tb;
       sideband_step();
   end
 
-  // Close the run
-  task automatic finish_run();
+  // Close one case
+  task automatic finish_case();
     int worst_latency;
     int best_latency;
     int missing;
     int lane_cycles;
     real codeword_cycles;
     real worst_codeword_cycles;
-    finished = 1'b1;
+    loaded = 1'b0;
     $display("cycle %0d: run ends", run_cycles);
     report_progress(run_cycles);
 
@@ -862,8 +870,10 @@ module kankan_frl_tb;
       end
     end
     if (worst_latency >= 0) begin
-      $display("FIGURE latency_cycles %0d", worst_latency);
-      $display("FIGURE latency_spread_cycles %0d", worst_latency - best_latency);
+      if (worst_latency > run_worst_latency)
+        run_worst_latency = worst_latency;
+      if (best_latency < run_best_latency)
+        run_best_latency = best_latency;
       if (worst_latency != best_latency)
         report_error($sformatf("latency varies from %0d to %0d cycles", best_latency, worst_latency));
       if (worst_latency > LATENCY_BOUND)
@@ -930,7 +940,22 @@ module kankan_frl_tb;
     $display("sideband: %0d words sent, %0d received, %0d RESTART (%0d with a word offered in the next cycle), %0d CREDIT",
              sideband_sent, sideband_received, restarts, first_offers, credit_words);
 
+    if (case_names.size() > 1)
+      $display("test %s: %s", test_name, failed ? "FAIL" : "PASS");
     if (failed)
+      run_failed = 1'b1;
+  endtask
+
+  // Close the run with the latency figures of all its cases
+  task automatic finish_run();
+    finished = 1'b1;
+    if (run_worst_latency >= 0) begin
+      $display("FIGURE latency_cycles %0d", run_worst_latency);
+      $display("FIGURE latency_spread_cycles %0d", run_worst_latency - run_best_latency);
+      if (run_worst_latency != run_best_latency)
+        report_error($sformatf("latency varies from %0d to %0d cycles over the cases", run_best_latency, run_worst_latency));
+    end
+    if (failed || run_failed)
       $display("BENCH FAIL");
     else
       $display("BENCH PASS");
@@ -977,6 +1002,22 @@ module kankan_frl_tb;
     restarts = 0;
     credit_words = 0;
 
+    for (int link = 0; link < LINKS; link++) begin
+      copy_words[link].delete();
+      copy_start[link].delete();
+      copy_length[link].delete();
+      optional_words[link].delete();
+      optional_start[link].delete();
+      optional_length[link].delete();
+      optional_missing[link].delete();
+      frame_expected[link].delete();
+    end
+    read_expected.delete();
+    read_threshold.delete();
+    lost_link.delete();
+    lost_threshold.delete();
+    lost_value.delete();
+
     read_next = 0;
     copy_link = 0;
     copy_remaining = 0;
@@ -998,19 +1039,49 @@ module kankan_frl_tb;
     $finish;
   endtask
 
-  // Run the test
-  task automatic run_test();
+  // Find the core cycles after which clk_sb is back at the same phase
+  function automatic int sideband_alignment();
+    real ratio;
+    real error;
+    for (int count = 1; count <= 10000; count++) begin
+      ratio = real'(count) * core_period / SIDEBAND_PERIOD;
+      error = (ratio - $floor(ratio + 0.5)) * SIDEBAND_PERIOD;
+      if (error < 0.0005 && error > -0.0005)
+        return count;
+    end
+    return 1;
+  endfunction
+
+  // Hold both resets between two cases until clk_sb is back at the first case's phase
+  // The cases are generated for one phase of clk_sb against line 0 of ctl.hex.
+  task automatic idle_between_cases();
+    int cycles;
+    rst_core_n = 1'b0;
+    rst_sb_n = 1'b0;
+    rx_valid = '0;
+    rx_data = '0;
+    sb_in_valid = 1'b0;
+    sb_in_first = 1'b0;
+    sb_in_data = '0;
+    sb_out_ready = 1'b0;
+    cycles = 0;
+    deadline = $realtime + real'(align_cycles + WATCHDOG_CYCLES) * core_period;
+    while (cycles < 16 || (core_edge + 1) % align_cycles != 1 % align_cycles) begin
+      @(posedge clk_core);
+      core_edge++;
+      cycles++;
+    end
+    $display("both resets held for %0d cycles before test %s", cycles, case_names[case_index]);
+  endtask
+
+  // Run one case
+  task automatic run_case();
     int file;
     string names [5];
     names = '{"ctl.hex", "rx.hex", "tx.hex", "sbin.hex", "sbout.hex"};
 
+    test_name = case_names[case_index];
     clear_state();
-    show_limit = 10;
-    void'($value$plusargs("show=%d", show_limit));
-    if (!$value$plusargs("test=%s", test_name)) begin
-      abandon_run("no +test=NAME given");
-      return;
-    end
 
     // Check that every file is there
     foreach (names[index]) begin
@@ -1048,12 +1119,14 @@ module kankan_frl_tb;
     rst_sb_n = control_memory[0][1];
     core_reset_before = 1'b1;
     cycles_since_release = 0;
+    deadline = $realtime + real'(run_cycles + WATCHDOG_CYCLES) * core_period;
     loaded = 1'b1;
 
     // Step through the cycles
     // Inputs change and outputs are sampled at the falling edge, so that no rising edge
     // of the design races the bench.
     @(posedge clk_core);
+    core_edge++;
     cycle = 0;
     while (cycle < run_cycles) begin
       @(negedge clk_core);
@@ -1063,9 +1136,47 @@ module kankan_frl_tb;
       if (cycle > 0 && cycle % PROGRESS_EVERY == 0)
         report_progress(cycle);
       @(posedge clk_core);
+      core_edge++;
       cycle++;
     end
     @(negedge clk_core);
+    finish_case();
+  endtask
+
+  // Run the cases named in +test=NAME[,NAME...] in turn
+  task automatic run_test();
+    string list;
+    int from;
+
+    show_limit = 10;
+    void'($value$plusargs("show=%d", show_limit));
+    if (!$value$plusargs("test=%s", list)) begin
+      abandon_run("no +test=NAME given");
+      return;
+    end
+    from = 0;
+    for (int index = 0; index <= list.len(); index++) begin
+      if (index == list.len() || list[index] == ",") begin
+        if (index > from)
+          case_names.push_back(list.substr(from, index - 1));
+        from = index + 1;
+      end
+    end
+    if (case_names.size() == 0) begin
+      abandon_run("no case named in +test");
+      return;
+    end
+
+    align_cycles = sideband_alignment();
+    core_edge = 0;
+    run_failed = 1'b0;
+    run_worst_latency = -1;
+    run_best_latency = 1 << 30;
+    for (case_index = 0; case_index < case_names.size(); case_index++) begin
+      if (case_index > 0)
+        idle_between_cases();
+      run_case();
+    end
     finish_run();
   endtask
 
@@ -1075,11 +1186,13 @@ module kankan_frl_tb;
   // Stop a run that does not end
   initial begin
     wait (loaded);
-    #(real'(run_cycles + WATCHDOG_CYCLES) * core_period);
-    if (!finished) begin
-      $display("ERROR: watchdog, the run did not end within %0d cycles", run_cycles + WATCHDOG_CYCLES);
-      $display("BENCH FAIL");
-      $finish;
+    while (!finished) begin
+      #(real'(PROGRESS_EVERY) * core_period);
+      if (!finished && $realtime > deadline) begin
+        $display("ERROR: watchdog, test %s did not end within %0d cycles", test_name, run_cycles + WATCHDOG_CYCLES);
+        $display("BENCH FAIL");
+        $finish;
+      end
     end
   end
 
