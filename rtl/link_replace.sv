@@ -30,6 +30,7 @@ module link_replace (
   // header drop a replacement whose packet was lost and use the next one at
   // once, because its words are already at hand.
   logic              slot_valid [2];
+  logic              slot_stale [2];
   logic [15:0]       slot_number [2];
   logic [3:0]        slot_length [2];
   logic [3:0]        slot_loaded [2];
@@ -53,6 +54,10 @@ module link_replace (
   logic              seen;
   logic [15:0]       last_number;
 
+  // payload words of a replacement dropped before it was whole, still to be
+  // popped and discarded
+  logic [3:0]        skip_left;
+
   logic              slot_full [2];
   logic              load_valid;
   logic              load_slot;
@@ -75,7 +80,7 @@ module link_replace (
     for (int k = 0; k < 2; k++) begin
       slot_full[k] = slot_valid[k] && slot_loaded[k] == slot_length[k];
     end
-    load_valid = 1'b1;
+    load_valid = skip_left == 4'd0;
     load_slot = 1'b0;
     if (slot_full[0]) begin
       load_slot = 1'b1;
@@ -87,9 +92,10 @@ module link_replace (
     load_remaining = slot_length[load_slot] - slot_loaded[load_slot];
   end
 
-  // Find the bank that takes payload words. A slot is released only when
-  // whole, and then slot 1 is the one loading, so the bank follows from
-  // registers alone.
+  // Find the bank that takes payload words from registers alone. Slot 0 is
+  // released while slot 1 loads only when whole, so the bank pointer moves
+  // with it. Words popped for a slot dropped in the same cycle land in a free
+  // bank and are overwritten before use.
   always_comb begin
     logic second;
     second = slot_full[0] || !slot_valid[0];
@@ -97,10 +103,18 @@ module link_replace (
     load_index = slot_loaded[second];
   end
 
-  // Pop a header alone, then up to two payload words a cycle
+  // Pop a header alone, then up to two payload words a cycle. Skipped words
+  // go first, and they are always in the queue because it counts whole
+  // replacements only.
   always_comb begin
     repl_pop = 2'd0;
-    if (load_valid && repl_count != 5'd0) begin
+    if (skip_left != 4'd0 && repl_count != 5'd0) begin
+      if (skip_left == 4'd1 || repl_count == 5'd1) begin
+        repl_pop = 2'd1;
+      end else begin
+        repl_pop = 2'd2;
+      end
+    end else if (load_valid && repl_count != 5'd0) begin
       if (load_header || load_remaining == 4'd1 || repl_count == 5'd1) begin
         repl_pop = 2'd1;
       end else begin
@@ -129,6 +143,23 @@ module link_replace (
       end
     end
   endfunction
+
+  // Drop a stale slot from its registered flag. A slot is dropped only in a
+  // cycle without an audio header to decide, so the header decision never
+  // meets this drop and the counter sees one drop a cycle.
+  logic              quiet;
+  logic              drop_stale [2];
+
+  always_comb begin
+    quiet = replace_enable && !waiting;
+    for (int s = 0; s < 2; s++) begin
+      if (stream_valid[s] && stream_header[s] && stream_data[124 - 64*s +: 4] == TYPE_AUDIO) begin
+        quiet = 1'b0;
+      end
+    end
+    drop_stale[0] = quiet && slot_valid[0] && slot_stale[0] && !in_use;
+    drop_stale[1] = quiet && slot_valid[1] && slot_stale[1] && !drop_stale[0];
+  end
 
   logic              in_use_next;
   logic [2:0]        use_index_next;
@@ -247,11 +278,28 @@ module link_replace (
       use_left_next = 3'd0;
     end
 
-    // Drop a whole replacement whose packet has passed
-    if (slot_full[0] && !in_use && !in_use_next && seen && replace_enable && !decided && !waiting
-        && !waiting_next && 16'(last_number - slot_number[0]) < 16'd32768) begin
+    // Drop a stale replacement, whole or still loading
+    if (drop_stale[0]) begin
       dropped_next = 1'b1;
       release_slot[0] = 1'b1;
+    end else if (drop_stale[1]) begin
+      dropped_next = 1'b1;
+      release_slot[1] = 1'b1;
+    end
+  end
+
+  // Skip the words still in the queue of a slot dropped while loading. Only
+  // a stale drop releases a slot that is not whole, so the header decision
+  // stays out of this count.
+  logic [3:0]        skip_left_next;
+
+  always_comb begin
+    skip_left_next = 4'd0;
+    if (skip_left != 4'd0) begin
+      skip_left_next = skip_left - 4'(repl_pop);
+    end
+    if (load_valid && !load_header && drop_stale[load_slot]) begin
+      skip_left_next = load_remaining - 4'(repl_pop);
     end
   end
 
@@ -275,7 +323,20 @@ module link_replace (
     audio_data[63:0] = audio_valid[1] ? second_word : 64'd0;
   end
 
+  // Compare every number a slot can hold next with the last audio header
+  // after this cycle, so that the stale flags only follow the slot moves
+  logic              behind_stay [2];
+  logic              behind_header;
+
+  always_comb begin
+    for (int k = 0; k < 2; k++) begin
+      behind_stay[k] = seen_next && 16'(last_number_next - slot_number[k]) < 16'd32768;
+    end
+    behind_header = seen_next && 16'(last_number_next - repl_word0[58:43]) < 16'd32768;
+  end
+
   logic              next_valid [2];
+  logic              next_stale [2];
   logic [15:0]       next_number [2];
   logic [3:0]        next_length [2];
   logic [3:0]        next_loaded [2];
@@ -284,16 +345,19 @@ module link_replace (
   always_comb begin
     logic target;
     next_valid[1] = slot_valid[1] && !release_slot[1];
+    next_stale[1] = behind_stay[1];
     next_number[1] = slot_number[1];
     next_length[1] = slot_length[1];
     next_loaded[1] = slot_loaded[1];
     next_valid[0] = slot_valid[0];
+    next_stale[0] = behind_stay[0];
     next_number[0] = slot_number[0];
     next_length[0] = slot_length[0];
     next_loaded[0] = slot_loaded[0];
     target = load_slot;
     if (release_slot[0] || !slot_valid[0]) begin
       next_valid[0] = slot_valid[1] && !release_slot[1];
+      next_stale[0] = behind_stay[1];
       next_number[0] = slot_number[1];
       next_length[0] = slot_length[1];
       next_loaded[0] = slot_loaded[1];
@@ -302,12 +366,13 @@ module link_replace (
     end
 
     // Take a header, or count the payload words
-    if (repl_pop != 2'd0 && load_header) begin
+    if (repl_pop != 2'd0 && load_valid && load_header) begin
       next_valid[target] = repl_word0[64];
+      next_stale[target] = behind_header;
       next_number[target] = repl_word0[58:43];
       next_length[target] = repl_word0[42:39];
       next_loaded[target] = 4'd0;
-    end else if (repl_pop != 2'd0) begin
+    end else if (repl_pop != 2'd0 && load_valid) begin
       next_loaded[target] = load_index + 4'(repl_pop);
     end
   end
@@ -317,7 +382,7 @@ module link_replace (
 
   always_comb begin
     next_words = bank_words;
-    if (repl_pop != 2'd0 && !load_header) begin
+    if (repl_pop != 2'd0 && load_valid && !load_header) begin
       if (load_index < 4'(WORDS)) begin
         next_words[load_bank][load_index[1:0]] = repl_word0[63:0];
       end
@@ -331,6 +396,7 @@ module link_replace (
     if (!rst_core_n) begin
       for (int k = 0; k < 2; k++) begin
         slot_valid[k] <= 1'b0;
+        slot_stale[k] <= 1'b0;
         slot_number[k] <= 16'd0;
         slot_length[k] <= 4'd0;
         slot_loaded[k] <= 4'd0;
@@ -339,9 +405,11 @@ module link_replace (
         end
       end
       head_bank <= 1'b0;
+      skip_left <= 4'd0;
     end else begin
       for (int k = 0; k < 2; k++) begin
         slot_valid[k] <= next_valid[k];
+        slot_stale[k] <= next_stale[k];
         slot_number[k] <= next_number[k];
         slot_length[k] <= next_length[k];
         slot_loaded[k] <= next_loaded[k];
@@ -350,6 +418,7 @@ module link_replace (
         end
       end
       head_bank <= head_bank ^ (release_slot[0] || !slot_valid[0]);
+      skip_left <= skip_left_next;
     end
   end
 
