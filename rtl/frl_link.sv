@@ -233,14 +233,23 @@ module frl_link #(
     end
   end
 
+  // Copy the right edge and enable for the OSD match, which sees them a
+  // stage after the window check
+  logic         osd_enable;
+  logic [13:0]  osd_x1;
+
   always_ff @(posedge clk_core) begin
     if (!rst_core_n) begin
       key <= 4'd0;
+      osd_enable <= 1'b0;
+      osd_x1 <= 14'd0;
       replace_enable <= 1'b0;
       copy_enable <= 1'b0;
     end else begin
       if (load_key) begin
         key <= cfg_key;
+        osd_enable <= overlay_enable;
+        osd_x1 <= window_x1;
       end
       if (load_palette) begin
         replace_enable <= cfg_link_ctrl[1];
@@ -316,6 +325,8 @@ module frl_link #(
     .packet_line    (s4_packet_line),
     .packet_pixel   (s4_packet_pixel),
     .frame_number   (frame_number),
+    .overlay_enable (osd_enable),
+    .window_x1      (osd_x1),
     .osd_word0      (osd_word0),
     .osd_word1      (osd_word1),
     .osd_count      (osd_count),

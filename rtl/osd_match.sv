@@ -13,6 +13,8 @@ module osd_match (
   input  logic [11:0]  packet_line,
   input  logic [14:0]  packet_pixel,
   input  logic [3:0]   frame_number,
+  input  logic         overlay_enable,
+  input  logic [13:0]  window_x1,
 
   input  logic [64:0]  osd_word0,
   input  logic [64:0]  osd_word1,
@@ -168,6 +170,25 @@ module osd_match (
     end
   end
 
+  // Find words whose next index lies past the window's right edge in this
+  // frame. No unit can use them, so they are dropped as late, and the words
+  // a run has left past the edge go while the line is still passing. The
+  // current word's flag is registered to keep the compare off the late
+  // select. A word that moves on only moves further past the edge, so the
+  // flag holds until the word is replaced.
+  logic       current_beyond;
+  logic       beyond_now;
+  logic       beyond_next;
+  logic       beyond_current;
+
+  always_comb begin
+    beyond_now = overlay_enable && current_valid && current_frame == frame_number
+                 && current_pixel > {1'b0, window_x1};
+    beyond_next = overlay_enable && next_valid && next_frame == frame_number
+                  && next_pixel > {1'b0, window_x1};
+    beyond_current = current_valid && current_beyond;
+  end
+
   // Find a late index word against the first eligible unit, or else the last one seen
   logic       late;
   logic       same_place;
@@ -186,6 +207,7 @@ module osd_match (
            && ((frame_behind >= 4'd1 && frame_behind <= 4'd8)
                || (frame_behind == 4'd0 && current_line < line)
                || (frame_behind == 4'd0 && current_line == line && pixel_behind));
+    late = late || beyond_current;
   end
 
   // Prepare the outcome of a match at each unit from the registers alone.
@@ -360,10 +382,13 @@ module osd_match (
     skipped_pixel = upcoming_pairs ? skipped_double : skipped_single;
   end
 
-  // The next word is taken when the current one is gone, late or ends here
+  // The next word is taken when the current one is gone, late or ends here,
+  // and dropped when it lies past the window and nothing else is dropped
   logic take_next;
+  logic drop_next;
 
   assign take_next = next_valid && (skip_current || current_ends);
+  assign drop_next = beyond_next && !skip_current && !current_ends;
 
   always_ff @(posedge clk_core) begin
     if (!rst_core_n) begin
@@ -392,12 +417,14 @@ module osd_match (
       unit_indexed <= 6'd0;
       unit_index <= '0;
       osd_late <= 1'b0;
+      current_beyond <= 1'b0;
       recent_valid <= 1'b0;
       recent_frame <= 4'd0;
       recent_line <= 12'd0;
       recent_pixel <= 15'd0;
     end else begin
-      osd_late <= late;
+      osd_late <= late || drop_next;
+      current_beyond <= take_next ? beyond_next : beyond_now;
       if (unit_eligible != 6'd0) begin
         recent_valid <= 1'b1;
         recent_frame <= unit_frame;
@@ -453,7 +480,7 @@ module osd_match (
         run_line <= fill_line;
         run_single <= run_single_after;
         run_double <= run_double_after;
-      end else if (take_next) begin
+      end else if (take_next || drop_next) begin
         next_valid <= 1'b0;
       end
       if (load_run) begin

@@ -117,6 +117,7 @@ module link_tb;
   int         column_complete [int];
   int         column_checked [int];
   logic [64:0] repl_queue [$];
+  int          repl_ready [$];
   logic [64:0] osd_queue [$];
   logic [63:0] copy_expected [$];
   logic        copy_first_expected [$];
@@ -124,6 +125,7 @@ module link_tb;
   int cycle;
   int test_start;
   int errors;
+  bit muted;
   int decisions;
   int lane_delay [4];
   int rate_mode;
@@ -176,7 +178,7 @@ module link_tb;
 
   function automatic void fail(input string message);
     errors++;
-    if (errors < 20) begin
+    if (errors < 20 && !muted) begin
       $display("FAIL cycle %0d: %s", cycle, message);
     end
   endfunction
@@ -419,7 +421,8 @@ module link_tb;
   endfunction
 
   // Send an audio or metadata packet, replaced and copied as the model says
-  function automatic void add_audio(input logic [3:0] kind, input logic [15:0] number, input int length);
+  function automatic void add_audio(input logic [3:0] kind, input logic [15:0] number, input int length,
+                                    input bit allow_replace = 1'b1);
     logic [63:0] header;
     logic [63:0] words [$];
     logic        replace;
@@ -433,7 +436,7 @@ module link_tb;
         void'(model_replacements.pop_front());
       end
       if (model_replacements.size() != 0 && model_replacements[0].number == number) begin
-        if (model_replacements[0].words.size() == length) begin
+        if (model_replacements[0].words.size() == length && allow_replace) begin
           replace = 1'b1;
           words = model_replacements[0].words;
         end
@@ -477,15 +480,19 @@ module link_tb;
     end
   endfunction
 
-  function automatic void queue_replacement(input logic [15:0] number, input int length);
+  // Queue a replacement whose last word enters the queue in cycle ready,
+  // the earlier words two cycles apart as the sideband delivers them
+  function automatic void queue_replacement(input logic [15:0] number, input int length, input int ready = 0);
     replacement_t replacement;
     replacement.number = number;
     repl_queue.push_back({1'b1, 4'd3, 1'b1, number, 4'(length), 39'd0});
+    repl_ready.push_back(ready - 2 * length);
     for (int w = 0; w < length; w++) begin
       logic [63:0] word;
       word = {$urandom, $urandom};
       replacement.words.push_back(word);
       repl_queue.push_back({1'b0, word});
+      repl_ready.push_back(ready - 2 * (length - 1 - w));
     end
     model_replacements.push_back(replacement);
   endfunction
@@ -620,6 +627,7 @@ module link_tb;
         fail("replacement pop from an empty queue");
       end else begin
         void'(repl_queue.pop_front());
+        void'(repl_ready.pop_front());
       end
     end
     for (int p = 0; p < int'(osd_pop); p++) begin
@@ -631,8 +639,22 @@ module link_tb;
     end
   endtask
 
+  // Count whole replacements that have arrived, at most 16 words
   task automatic present_queues();
-    repl_count = 5'((repl_queue.size() > 16) ? 16 : repl_queue.size());
+    int position;
+    position = 0;
+    while (position < repl_queue.size()) begin
+      int last;
+      last = position;
+      if (repl_queue[position][64]) begin
+        last = position + int'(repl_queue[position][42:39]);
+      end
+      if (last >= repl_queue.size() || last >= 16 || repl_ready[last] > cycle - test_start) begin
+        break;
+      end
+      position = last + 1;
+    end
+    repl_count = 5'(position);
     repl_word0 = (repl_queue.size() > 0) ? repl_queue[0] : 65'd0;
     repl_word1 = (repl_queue.size() > 1) ? repl_queue[1] : 65'd0;
     osd_count = 4'((osd_queue.size() > 8) ? 8 : osd_queue.size());
@@ -694,6 +716,7 @@ module link_tb;
       lane_delay[k] = 0;
     end
     repl_queue.delete();
+    repl_ready.delete();
     osd_queue.delete();
     copy_expected.delete();
     copy_first_expected.delete();
@@ -996,6 +1019,166 @@ module link_tb;
     report("copy buffer full", errors_before);
   endtask
 
+  // Two replacements for packets that never arrived stand ahead of packet
+  // 110's own, so it passes. Everything ahead of packet 111's replacement
+  // is then stale, with the queue full, and 111 is replaced when its header
+  // reaches the parser at least 20 cycles after 110's.
+  task automatic test_stale_backlog(input int gap, input bit checked, output int distance, output bit replaced);
+    int errors_before;
+    int first;
+    int second;
+    errors_before = errors;
+    muted = !checked;
+    reset_link();
+    void'($urandom(21));
+    rate_mode = 2;
+    cfg_link_ctrl = 3'b010;
+    add_control(SR);
+    add_video(12'd1, 14'd0, 2'd0, 2'd0, 3, 1'b1);
+    add_other(4'd0, 30);
+    queue_replacement(16'd101, 4);
+    queue_replacement(16'd102, 4);
+    for (int n = 103; n <= 108; n++) begin
+      queue_replacement(16'(n), 1);
+    end
+    queue_replacement(16'd110, 1);
+    queue_replacement(16'd111, 1);
+    first = column_count;
+    add_audio(4'd3, 16'd110, 1, 1'b0);
+    add_other(4'd0, gap);
+    second = column_count;
+    add_audio(4'd3, 16'd111, 1);
+    add_other(4'd0, 20);
+    run_traffic(3000);
+    distance = column_complete[second] - column_complete[first];
+    replaced = errors == errors_before && used_events == 1 && dropped_events == 9;
+    muted = 1'b0;
+    if (checked) begin
+      if (distance < 20) begin
+        fail($sformatf("backlog: headers only %0d cycles apart", distance));
+      end
+      if (used_events != 1 || dropped_events != 9 || repl_queue.size() != 0) begin
+        fail($sformatf("backlog: used %0d dropped %0d, expected 1 and 9, %0d words left", used_events,
+                       dropped_events, repl_queue.size()));
+      end
+      report($sformatf("stale backlog, headers %0d cycles apart", distance), errors_before);
+    end else begin
+      errors = errors_before;
+      decisions = 0;
+    end
+  endtask
+
+  // Packet 200 is replaced, then seven stale replacements arrive as a burst
+  // at the sideband's peak rate just ahead of packet 201's, whose last word
+  // enters the queue in cycle h + offset of its header h at the parser
+  int burst_header;
+
+  function automatic void build_burst(input int offset, input int header_cycle);
+    int ready;
+    void'($urandom(23));
+    rate_mode = 2;
+    cfg_link_ctrl = 3'b010;
+    add_control(SR);
+    add_video(12'd1, 14'd0, 2'd0, 2'd0, 3, 1'b1);
+    queue_replacement(16'd200, 2);
+    add_audio(4'd3, 16'd200, 2);
+    add_other(4'd0, 90);
+    burst_header = column_count;
+    ready = header_cycle + offset;
+    for (int n = 0; n < 7; n++) begin
+      queue_replacement(16'(190 + n), 1, ready - 10 - 4 * (6 - n));
+    end
+    queue_replacement(16'd201, 4, ready);
+    add_audio(4'd3, 16'd201, 4);
+    add_other(4'd0, 20);
+  endfunction
+
+  task automatic test_stale_burst(input int offset, input bit checked, output bit replaced);
+    int errors_before;
+    int header_cycle;
+
+    // Find the header's cycle at the parser, then run again with the burst
+    errors_before = errors;
+    muted = 1'b1;
+    reset_link();
+    build_burst(0, 1000);
+    run_traffic(3000);
+    header_cycle = column_complete[burst_header] + 1 - test_start;
+    errors = errors_before;
+    muted = !checked;
+    reset_link();
+    build_burst(offset, header_cycle);
+    run_traffic(3000);
+    if (column_complete[burst_header] + 1 - test_start != header_cycle) begin
+      fail("burst: header moved between runs");
+    end
+    replaced = errors == errors_before && used_events == 2 && dropped_events == 7;
+    muted = 1'b0;
+    if (checked) begin
+      if (used_events != 2 || dropped_events != 7 || repl_queue.size() != 0) begin
+        fail($sformatf("burst: used %0d dropped %0d, expected 2 and 7, %0d words left", used_events,
+                       dropped_events, repl_queue.size()));
+      end
+      report($sformatf("stale burst, last word at h%0d", offset), errors_before);
+    end else begin
+      errors = errors_before;
+      decisions = 0;
+    end
+  endtask
+
+  // Runs go far past a window that starts at the packet's first pixel.
+  // Line 10 leaves ten words past the window's right edge, and line 11's
+  // header reaches the parser a number of cycles after line 10's last unit
+  // inside the window.
+  task automatic test_osd_leftovers(input int gap, input bit checked, output int distance, output bit clean);
+    int errors_before;
+    int last_unit;
+    int next_header;
+    errors_before = errors;
+    muted = !checked;
+    reset_link();
+    void'($urandom(31));
+    rate_mode = 2;
+    cfg_link_ctrl = 3'b001;
+    cfg_win_x0 = 14'd0;
+    cfg_win_x1 = 14'd31;
+    cfg_win_y0 = 12'd10;
+    cfg_win_y1 = 12'd12;
+    cfg_key = 4'd15;
+    for (int i = 0; i < 16; i++) begin
+      cfg_palette[36*i +: 36] = {4'($urandom), $urandom};
+    end
+    add_control(SR);
+    queue_run(4'd1, 12'd10, 14'd0, 7);
+    queue_run(4'd1, 12'd10, 14'd112, 5);
+    queue_run(4'd1, 12'd11, 14'd0, 7);
+    queue_run(4'd1, 12'd12, 14'd0, 2);
+    add_video(12'd9, 14'd0, 2'd0, 2'd0, 4, 1'b1);
+    add_other(4'd0, 40);
+    last_unit = column_count + 12;
+    add_video(12'd10, 14'd0, 2'd0, 2'd0, 12, 1'b0);
+    add_other(4'd0, gap);
+    next_header = column_count;
+    add_video(12'd11, 14'd0, 2'd0, 2'd0, 12, 1'b0);
+    add_other(4'd0, 40);
+    add_video(12'd12, 14'd0, 2'd0, 2'd0, 12, 1'b0);
+    add_other(4'd0, 20);
+    run_traffic(4000);
+    distance = column_complete[next_header] - column_complete[last_unit];
+    if (late_events != model_late || model_late != 15) begin
+      fail($sformatf("%0d late OSD words, expected %0d", late_events, model_late));
+    end
+    clean = errors == errors_before;
+    muted = 1'b0;
+    if (checked) begin
+      report($sformatf("OSD words left past the window, header %0d cycles after the last unit", distance),
+             errors_before);
+    end else begin
+      errors = errors_before;
+      decisions = 0;
+    end
+  endtask
+
   // Reset in mid-traffic, then traffic from the first cycle after reset
   task automatic test_reset();
     int errors_before;
@@ -1013,6 +1196,101 @@ module link_tb;
     test_plain(15);
     if (errors != errors_before) begin
       fail("reset in mid-traffic");
+    end
+  endtask
+
+  // Packet 300's replacement waits in a slot while five replacements sent
+  // after their packets had passed arrive behind it, then packet 301's.
+  // Packets 300 and 301 come back to back, and both are replaced.
+  int behind_first;
+  int behind_second;
+
+  function automatic void build_behind(input int first_cycle, input int second_cycle);
+    int ready;
+    void'($urandom(25));
+    rate_mode = 2;
+    cfg_link_ctrl = 3'b010;
+    add_control(SR);
+    add_video(12'd1, 14'd0, 2'd0, 2'd0, 3, 1'b1);
+    queue_replacement(16'd300, 4);
+    behind_first = column_count;
+    add_audio(4'd3, 16'd299, 2);
+    add_other(4'd0, 120);
+    ready = first_cycle + 6;
+    for (int n = 0; n < 5; n++) begin
+      ready += 4;
+      queue_replacement(16'(290 + n), 1, ready);
+    end
+    queue_replacement(16'd301, 4, second_cycle - 20);
+    add_audio(4'd3, 16'd300, 4);
+    behind_second = column_count;
+    add_audio(4'd3, 16'd301, 4);
+    add_other(4'd0, 20);
+  endfunction
+
+  task automatic test_stale_behind();
+    int errors_before;
+    int first_cycle;
+    int second_cycle;
+
+    // Find both headers' cycles at the parser, then run again with the arrivals
+    errors_before = errors;
+    muted = 1'b1;
+    reset_link();
+    build_behind(1000, 1000);
+    run_traffic(3000);
+    first_cycle = column_complete[behind_first] + 1 - test_start;
+    second_cycle = column_complete[behind_second] + 1 - test_start;
+    errors = errors_before;
+    muted = 1'b0;
+    reset_link();
+    build_behind(first_cycle, second_cycle);
+    run_traffic(3000);
+    if (column_complete[behind_second] + 1 - test_start != second_cycle) begin
+      fail("behind: header moved between runs");
+    end
+    if (used_events != 2 || dropped_events != 5 || repl_queue.size() != 0) begin
+      fail($sformatf("behind: used %0d dropped %0d, expected 2 and 5, %0d words left", used_events,
+                     dropped_events, repl_queue.size()));
+    end
+    report("stale replacements behind a waiting one", errors_before);
+  endtask
+
+  // Measure where each limit lies, then check the specified bound
+  task automatic limits();
+    int    distance;
+    bit    good;
+    string sweep;
+    sweep = "";
+    for (int gap = 40; gap >= 0; gap -= 2) begin
+      test_stale_backlog(gap, 1'b0, distance, good);
+      sweep = {sweep, $sformatf(" %0d%s", distance, good ? "" : "x")};
+    end
+    $display("INFO stale backlog, cycles between headers (x not replaced):%s", sweep);
+    test_stale_backlog(38, 1'b1, distance, good);
+
+    sweep = "";
+    for (int offset = -24; offset <= 4; offset++) begin
+      test_stale_burst(offset, 1'b0, good);
+      sweep = {sweep, $sformatf(" %0d%s", offset, good ? "" : "x")};
+    end
+    $display("INFO stale burst, last word against h (x not used):%s", sweep);
+    test_stale_burst(-20, 1'b1, good);
+    test_stale_behind();
+    test_stale_burst(3, 1'b0, good);
+    if (good) begin
+      fail("burst: replacement used with its last word at h+3");
+    end
+
+    sweep = "";
+    for (int gap = 60; gap >= 0; gap -= 2) begin
+      test_osd_leftovers(gap, 1'b0, distance, good);
+      sweep = {sweep, $sformatf(" %0d%s", distance, good ? "" : "x")};
+    end
+    $display("INFO OSD leftovers, cycles from last unit to next header (x next line wrong):%s", sweep);
+    test_osd_leftovers(48, 1'b1, distance, good);
+    if (distance < 24) begin
+      fail($sformatf("OSD leftovers: header only %0d cycles after the last unit", distance));
     end
   endtask
 
@@ -1036,6 +1314,7 @@ module link_tb;
         test_overlay(2'(sampling), 2'(depth), 10 * sampling + depth + 1);
       end
     end
+    limits();
     if (errors == 0) begin
       $display("PASS link unit tests");
     end else begin
