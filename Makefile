@@ -72,6 +72,12 @@ floorplan-check: $(BUILD)/frl_lane/place.odb $(BUILD)/kankan_frl/place.odb $(BUI
 	python3 scripts/check_floorplan.py kankan_frl --def $(BUILD)/kankan_frl/place.def --block-lef $(BUILD)/frl_lane/frl_lane.lef
 	python3 scripts/check_floorplan.py kankan_frl --lef $(BUILD)/kankan_frl/kankan_frl.lef --block-lef $(BUILD)/frl_lane/frl_lane.lef
 
+# Placed cell area over row area in the top's band, strips and channels, placed and final
+.PHONY: density
+density:
+	python3 scripts/region_density.py --def $(BUILD)/kankan_frl/place.def --block-lef $(BUILD)/frl_lane/frl_lane.lef --bin 5 --bin 30
+	python3 scripts/region_density.py --def $(BUILD)/kankan_frl/$(FINAL_kankan_frl).def --block-lef $(BUILD)/frl_lane/frl_lane.lef --bin 5 --bin 30
+
 # Pins and outline of the top's abstract against release 1.1's, after the bad case
 # The abstract is not a prerequisite, so the check never starts the router and fails when it is missing.
 .PHONY: pin-check
