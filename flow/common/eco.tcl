@@ -6,8 +6,12 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 
-# time the finished layout on its extracted wires
-extract_wires eco_before
+# time the finished layout on its extracted wires, as sign-off extracts them where the level says how
+if {[info procs extract_signoff] ne ""} {
+  extract_signoff $build_dir/finish.def eco_before
+} else {
+  extract_wires eco_before
+}
 report_stage_timing eco_before
 
 # Nets with a load pin within the margin of the slew limit, from the violator report
@@ -122,7 +126,11 @@ puts "eco: $repeaters repeaters and buffers"
 # Trimming the port clock tree moves port registers' clocks by up to a few
 # tens of ps, which the synchronous reset's paths to them can miss.
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $eco_hold_margin
+if {[info procs repair_hold] ne ""} {
+  repair_hold $eco_hold_margin
+} else {
+  repair_timing -hold -hold_margin $eco_hold_margin
+}
 
 # legalize the new cells alone, then route what changed
 foreach inst $standing {
@@ -138,7 +146,12 @@ connect_supplies
 detailed_route -output_drc $build_dir/eco.drc.rpt -bottom_routing_layer M2 -top_routing_layer $top_layer
 
 # report what remains on the extracted result
-extract_wires eco
+if {[info procs extract_signoff] ne ""} {
+  write_def $build_dir/eco_routed.def
+  extract_signoff $build_dir/eco_routed.def eco
+} else {
+  extract_wires eco
+}
 report_stage_timing eco
 set left [eco_slew_nets $max_slew $build_dir/eco.slew.rpt]
 puts "eco: [llength $left] nets over the slew limit after the round"

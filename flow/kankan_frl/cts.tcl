@@ -38,12 +38,23 @@ foreach partition $partitions {
 lappend data_outputs {*}[get_ports {rx_* scan_in*}]
 lappend data_inputs {*}[get_ports {tx_* scan_out*}]
 
+# The band's port registers stay on the stock tree with the logic that they
+# feed, so that the paths between them share the tree down to its lower
+# levels, where the two trees met only at the clk_core pin and each path
+# carried the derate of about 600 ps of clock on both sides (run top-16).
+set band_bottom 0
+foreach partition $partitions {
+  set band_bottom [expr {max($band_bottom, [[$partition getBBox] yMax])}]
+}
 set port_registers {}
 proc take_register {pin} {
   if {[$pin is_top_level_port]} {
     return
   }
   set inst [sta::sta_to_db_inst [$pin instance]]
+  if {[lindex [$inst getLocation] 1] > $::band_bottom} {
+    return
+  }
   set clock [$inst findITerm CLK]
   if {$clock ne "NULL" && [$clock getNet] eq $::core_clock} {
     dict set ::port_registers [$inst getName] $inst
@@ -444,10 +455,12 @@ set_propagated_clock [all_clocks]
 unset_case_analysis [get_ports scan_en]
 report_clock_skew
 
-# repair setup at the slow corner and hold at both
+# repair setup at the slow corner, and leave hold to the routed stages
+# Hold repaired here on placement estimates put 11,100 buffers in, and the
+# global route's estimates then found 2,300 endpoints short again by up to
+# 21 ps, so the buffers of both rounds stood, most of them in the band.
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
 

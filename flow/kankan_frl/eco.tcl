@@ -6,6 +6,19 @@ source [file join [file dirname [info script]] setup.tcl]
 # (flat timing of the partition)
 set partition_port_registers 195
 
+# Extract a DEF with OpenRCX, as sign-off does, and time the session with it
+# The router's own extraction read the clock leaves in the edge strips up
+# to 19 ps earlier at FF than sign-off's extraction (run top-12), and setup
+# 11.8 ps worse after the round (run top-16: -7.6 ps against sign-off's
+# +4.2 ps), so the round measures, repairs and reports on OpenRCX's.
+proc extract_signoff {def stage} {
+  set spef $::build_dir/$stage.spef
+  exec env DEF_IN=$def SPEF_OUT=$spef BLOCK_LEF=$::block_dir/frl_lane.lef PLATFORM_DIR=$::platform_dir \
+    openroad -exit -no_init -threads $::threads [file join $::flow_dir kankan_frl rcx_extract.tcl] > $::build_dir/$stage.rcx.log 2>@ stderr
+  read_spef $spef
+  puts "eco: $stage timed on OpenRCX's extraction of $def"
+}
+
 # Return a pin's arrival in ps at the slow or the fast corner, without the derate
 proc arrival {pin corner} {
   if {$corner eq "slow"} {
@@ -67,14 +80,6 @@ proc measure_leaves {leaves} {
 proc trim_port_clock {} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $::delay_buffer]
-
-  # measure on OpenRCX's extraction of the finished layout, as sign-off does
-  # The router's own extraction read the clock leaves in the edge strips up
-  # to 19 ps earlier at FF than sign-off's extraction (run top-12).
-  set spef $::build_dir/eco_trim.spef
-  exec env DEF_IN=$::build_dir/finish.def SPEF_OUT=$spef BLOCK_LEF=$::block_dir/frl_lane.lef PLATFORM_DIR=$::platform_dir \
-    openroad -exit -no_init -threads $::threads [file join $::flow_dir kankan_frl rcx_extract.tcl] > $::build_dir/eco_trim.rcx.log 2>@ stderr
-  read_spef $spef
 
   # find the leaves, the tree's buffers that drive register clock pins or partition clock pins
   # The delay buffers ahead of the stock tree's root also carry the tree's

@@ -49,7 +49,7 @@ foreach name $weak_nets {
 }
 
 # hold the paths that the stronger drivers made faster
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $finish_hold_margin
 detailed_placement
 global_route -end_incremental
 filler_placement $fill_cells

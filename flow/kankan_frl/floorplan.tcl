@@ -38,14 +38,19 @@ set lane_height [expr {[$lane_master getHeight] / double($dbu)}]
 puts [format "floorplan: top cells with scan %.0f um2, partition %.3f x %.3f um" $cell_area $lane_width $lane_height]
 
 # lay out columns and rows: strips west and east, a channel below every row,
-# and the band above row 0 sized for all of the top's own cells, since the
-# strips and channels mostly hold edge registers, bus registers and buffers
+# and the band above row 0 for the top's own cells, since the strips and
+# channels mostly hold edge registers, bus registers and buffers
+# The band keeps release 1.1's height, so that the outline and the pins on
+# the north edge stay where they were, and its planned utilization is
+# reported instead.
 set row_height 0.27
 set site_width 0.054
 set core_width [expr {$site_width * ceil((2 * $edge_strip + 2 * $lane_width + $column_gap) / $site_width)}]
-set band [expr {max(4 * $row_height, $cell_area / ($band_utilization / 100.0) / $core_width)}]
+set band $band_height
 set array_height [expr {4 * ($lane_height + $row_gap)}]
-set core_height [expr {$row_height * ceil(($array_height + $band) / $row_height)}]
+set core_height [expr {$row_height * round(($array_height + $band) / $row_height)}]
+puts [format "floorplan: band %.2f um, planned at %.1f%% utilization by the top's cells with scan" \
+  $band [expr {100.0 * $cell_area / ($band * $core_width)}]]
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 puts [format "floorplan: core %.3f x %.3f um, band %.1f um, die %.3f x %.3f um, ratio %.2f" \

@@ -9,7 +9,7 @@ set edge_strip       8.64
 set column_gap       8.1
 set row_gap          8.1
 set partition_halo   1.0
-set band_utilization 65
+set band_height      59.4
 
 # taps
 set tap_distance 25
@@ -42,7 +42,27 @@ set place_density 0.75
 set clock_root    BUFx12f_ASAP7_75t_R
 set clock_buffers {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 set setup_margin  10
-set hold_margin   15
+
+# Hold is repaired to 15 ps on the global route's estimates, to 5 ps once
+# extracted in the finish stage, and to 10 ps on sign-off's extraction in the
+# sign-off ECO round. Each round repairs every path under its margin, so a
+# margin of 15 ps at every stage strung buffers onto paths that the next
+# estimate moved by a few ps (7,800 more in the finish stage).
+set hold_margin        15
+set finish_hold_margin 5
+
+# Repair hold with the kit's delay cells as well as buffers
+# The platform bars the HB cells with its *xp* pattern, so hold repair
+# strung up to eleven BUFx2 on a path (24,500 in all, 2,200 um2, 1,340 um2
+# of them in the band). An HB4xp67 gives 35 ps at FF in 0.10 um2, where a
+# BUFx2 gives 14 ps in 0.073 um2. They are barred again after the repair,
+# so that setup repair never picks a slow cell.
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+proc repair_hold {margin} {
+  unset_dont_use $::hold_cells
+  repair_timing -hold -hold_margin $margin
+  set_dont_use $::hold_cells
+}
 
 # port clock tree: registers a leaf, buffers, and the delay step in ps that a
 # delay buffer adds at the slow corner
@@ -69,4 +89,4 @@ set slew_buffer      BUFx6f_ASAP7_75t_R
 # the hold margin in ps that it repairs to on extracted wires
 set eco_slew_margin   15
 set repeater_distance 40
-set eco_hold_margin   5
+set eco_hold_margin   10
