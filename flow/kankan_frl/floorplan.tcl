@@ -117,6 +117,29 @@ set_io_pin_constraint -pin_names $north -region top:*
 set_io_pin_constraint -pin_names [get_ports {scan_* test_mode}] -region bottom:*
 place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
 
+# put every signal pin where release 1.1's abstract has it
+# The pin placer follows the netlist, and release 1.2's moved 647 pins within
+# their regions, so each pin now takes its shape from the list of release
+# 1.1's pins, and a port that the list lacks stops the floorplan.
+set listed {}
+set file [open $pin_places]
+foreach line [split [read $file] \n] {
+  if {[lindex $line 0] ne "PIN" || [lindex $line 1] in {VDD VSS}} {
+    continue
+  }
+  lassign $line - name direction layer - left bottom right top
+  place_pin -pin_name $name -layer $layer -location [list [expr {($left + $right) / 2.0}] [expr {($bottom + $top) / 2.0}]] \
+    -pin_size [list [expr {$right - $left}] [expr {$top - $bottom}]]
+  lappend listed $name
+}
+close $file
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ni {POWER GROUND} && [$bterm getName] ni $listed} {
+    error "floorplan: port [$bterm getName] has no place in $pin_places"
+  }
+}
+puts "floorplan: [llength $listed] pins placed as in $pin_places"
+
 # swap in the scan flops, before the fences, since a swapped flop is a new instance
 scan_swap
 

@@ -10,6 +10,7 @@ set column_gap       8.1
 set row_gap          8.1
 set partition_halo   1.0
 set band_height      59.4
+set pin_places       tests/cases/pins_1.1/kankan_frl.pins
 
 # taps
 set tap_distance 25
