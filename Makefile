@@ -143,7 +143,7 @@ endef
 
 # The top is laid out around the partition's abstract and timing views, which its placement writes first
 VIEWS_kankan_frl := $(BUILD)/frl_lane/place.odb
-ROUTER_INPUTS_kankan_frl = $(wildcard $(BUILD)/frl_lane/frl_lane.lef $(BUILD)/frl_lane/frl_lane_*.lib)
+ROUTER_INPUTS_kankan_frl = $(wildcard $(BUILD)/frl_lane/frl_lane.lef $(BUILD)/frl_lane/frl_lane_*.lib) tests/cases/pins_1.1/kankan_frl.pins
 ROUTER_ENV_kankan_frl := BLOCK_DIR=$(BUILD)/frl_lane
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
