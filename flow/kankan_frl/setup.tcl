@@ -40,8 +40,13 @@ set first_stages {*sync.stage*}
 set place_density 0.75
 
 # clock tree and repair, in ps
-set clock_root    BUFx12f_ASAP7_75t_R
-set clock_buffers {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+# The trees use the LVT buffers. With the RVT ones the stock tree reached the
+# band's 18,800 registers through up to 15 stages behind six delay buffers,
+# about 600 ps at SS, so paths inside the band that parted near its root
+# carried the derate on most of that (run top-22: -34.0 ps at the finish
+# stage, +44.8 ps with LVT in run top-24).
+set clock_root    BUFx12f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set setup_margin  10
 
 # Hold is repaired to 15 ps on the global route's estimates, to 5 ps once
@@ -68,9 +73,9 @@ proc repair_hold {margin} {
 # port clock tree: registers a leaf, buffers, and the delay step in ps that a
 # delay buffer adds at the slow corner
 set leaf_size      24
-set leaf_buffer    BUFx8_ASAP7_75t_R
-set leaf_sizes     {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
-set node_buffer    BUFx12f_ASAP7_75t_R
+set leaf_buffer    BUFx8_ASAP7_75t_L
+set leaf_sizes     {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set node_buffer    BUFx12f_ASAP7_75t_L
 set delay_buffer   BUFx4_ASAP7_75t_R
 set delay_step     28
 # The partition's port registers follow its clock pin by their mean
