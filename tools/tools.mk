@@ -12,6 +12,9 @@ EQUIV = bash tools/equiv.sh
 # Versions for the run records
 TOOL_VERSIONS = gatesyn --version && laypnr -version && eqcheck --version && poppy --version
 
+# Equivalence of each listed mutant with the RTL: [--self-test] [--threads N] [--build DIR] [PATCH..]
+MUTANT_PROOFS = bash tools/mutant_proofs.sh
+
 # Four-state simulation of a bench: FILE_LIST TOP SEED BUILD_DIR
 FOUR_STATE = bash tools/four_state.sh
 
