@@ -176,13 +176,16 @@ for patch in "${patches[@]}"; do
     word=${verdict%%|*}
     reason=${verdict#*|}
     echo "$name: $word in $elapsed s ($level), $reason"
-    if [ "$word" = "$(echo "$expect" | tr a-z A-Z)" ]; then
+    # Count only a proof that ends as a pass; an undecided one stays listed
+    wanted=PROVED
+    [ $self_test -eq 1 ] && wanted="NOT PROVED"
+    if [ "$word" = "$wanted" ]; then
         passed=$((passed + 1))
     else
-        echo "mutant-proofs: $name was expected $expect: $(field "$patch" Reason "")"
+        echo "mutant-proofs: $name is not $(echo "$wanted" | tr A-Z a-z) (listed as $expect): $(field "$patch" Reason "")"
         failed=$((failed + 1))
     fi
 done
 
-echo "mutant-proofs: $passed passed, $failed failed"
+echo "mutant-proofs: $passed of $((passed + failed)) $([ $self_test -eq 1 ] && echo 'bad mutants caught' || echo 'mutants proved equivalent')"
 test $failed -eq 0
