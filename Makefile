@@ -238,6 +238,13 @@ own-checks:
 	cat $(OWN)/summary.txt; \
 	test $$failed -eq 0
 
+# Equivalence proofs of the partition's surviving mutants, after the bad case
+MUTANT_THREADS ?= 2
+.PHONY: mutant-proofs
+mutant-proofs:
+	$(MUTANT_PROOFS) --self-test --threads $(MUTANT_THREADS) --build $(BUILD)/mutant_proofs/selftest
+	$(MUTANT_PROOFS) --threads $(MUTANT_THREADS) --build $(BUILD)/mutant_proofs
+
 # Flat timing of the top, and of the partition alone beside it, in both modes at both corners,
 # with the clock arrival at the port registers of both levels in the functional mode
 FLAT_TIMING := $(BUILD)/flat_timing
