@@ -90,7 +90,7 @@
       "+test=reset_offer",
       "+test=framing",
       "+test=osd_timing,depth3_window,osd_leftover,deskew_overflow,splice_decisions",
-      "+test=config,counter_saturation,stale_replacements,stale_burst"
+      "+test=config,counter_saturation,stale_replacements,stale_burst,cut_burst"
     ]
   },
   "spec": "doc/plan.rst",

@@ -78,7 +78,8 @@
       "+test=reset_sb",
       "+test=framing",
       "+test=osd_timing",
-      "+test=config"
+      "+test=config",
+      "+test=cut_burst"
     ]
   },
   "spec": "doc/plan.rst",

@@ -174,6 +174,16 @@ class LinkSource:
             packet.columns = [positions[c] for c in packet.columns]
         return list(range(first, self.codewords))
 
+    def cut(self, count, word, code=m.SR):
+        # Send codewords that stop after one data character, each cut short by the next control code
+        first = self.codewords
+        for number in range(count):
+            if number:
+                self.columns.append(("control", code))
+            self.columns.append(("payload", word, self.codewords, 0))
+            self.codewords += 1
+        return list(range(first, self.codewords))
+
     def tail(self, count):
         # Send GAP columns after the last codeword
         for _ in range(count):
@@ -195,6 +205,9 @@ class LinkSource:
 
     def uncorrectable(self, lane, codeword, violations=0):
         self.damage.append(("uncorrectable", lane, codeword, 6, violations, None))
+
+    def send_raw(self, lane, codeword, index, raw):
+        self.damage.append(("raw", lane, codeword, index, raw))
 
     def gap_inside(self, lane, codeword, index):
         self.damage.append(("gap", lane, codeword, index))
@@ -291,6 +304,9 @@ class LinkSource:
         chars = [c for c in self.lanes[lane] if c["codeword"] == codeword]
         if kind == "gap":
             chars[item[3]]["raw"] = m.GAP
+            return
+        if kind == "raw":
+            chars[item[3]]["raw"] = item[4]
             return
         count, violations, positions = item[3], item[4], item[5]
 

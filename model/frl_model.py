@@ -18,6 +18,11 @@ RESET_SYNC_CYCLES = 2
 PARSE_DELAY = DEC_LATENCY + 4
 PARSE_SPREAD = 4
 
+# Size the error table and bound the life of an entry after its codeword's last character
+# An entry allocated again within its holder's life leaves that holder's outcome free.
+TABLE_ENTRIES = 8
+ENTRY_LIFE = D_B + 16
+
 # Bound the codeword spans decoded in time and late
 SPAN_IN_TIME = 159
 SPAN_LATE = 175
@@ -424,15 +429,17 @@ class Character:
 
 
 class Codeword:
-    __slots__ = ("lane", "chars", "verdict", "bad", "result", "final")
+    __slots__ = ("lane", "chars", "verdict", "bad", "result", "final", "number", "free")
 
-    def __init__(self, lane):
+    def __init__(self, lane, number=0):
         self.lane = lane
         self.chars = []
         self.verdict = "open"
         self.bad = False
         self.result = None
         self.final = None
+        self.number = number
+        self.free = False
 
 
 class LaneFront:
@@ -455,6 +462,8 @@ class LaneFront:
         self.count = 0
         self.current = None
         self.tag = 0
+        self.number = 0
+        self.holders = [None] * TABLE_ENTRIES
 
     def event(self, name, low, high):
         self.events.append((lane_counter(self.lane, name), low, high))
@@ -494,8 +503,7 @@ class LaneFront:
             char.role = "unframed"
             return
         if self.count == 0:
-            self.current = Codeword(self.lane)
-            self.codewords.append(self.current)
+            self.allocate(cycle)
         char.key = keystream_word(self.seed, self.key_index)
         self.key_index += 1
         char.payload = value ^ char.key
@@ -508,6 +516,17 @@ class LaneFront:
             self.finish(self.current)
             self.current = None
             self.count = 0
+
+    def allocate(self, cycle):
+        # Take the next error table entry, and free the outcome of a holder still in its life
+        entry = self.number % TABLE_ENTRIES
+        holder = self.holders[entry]
+        if holder is not None and cycle - holder.chars[-1].cycle <= ENTRY_LIFE:
+            holder.free = True
+        self.current = Codeword(self.lane, self.number)
+        self.codewords.append(self.current)
+        self.holders[entry] = self.current
+        self.number += 1
 
     def finish(self, codeword):
         first = codeword.chars[0].cycle
@@ -1554,6 +1573,17 @@ class ChipModel:
                         front = self.fronts[lane]
                         front.chars = self.epochs[-1][lane]
                         front.take(cycle, slot, (data >> (18 * slot)) & 0x3FFFF)
+
+        # Note the counters that a free outcome leaves open
+        self.uncertain = []
+        for front in self.fronts:
+            for codeword in front.codewords:
+                if not codeword.free:
+                    continue
+                first = codeword.chars[0].cycle
+                for name in ("corrected", "uncorrectable", "late"):
+                    self.uncertain.append((lane_counter(front.lane, name), first,
+                                           first + D_B + 20))
         self.reset_of_epoch = []
         core_index = [k for k, r in enumerate(self.resets) if r[2]]
         for epoch in self.epochs:
@@ -1736,6 +1766,10 @@ class ChipModel:
         for clear_address, clear_low, clear_high, clear_index in self.clears:
             if clear_address == address and clear_low >= start and clear_index < index:
                 start = max(start, clear_high)
+        for open_address, open_low, open_high in self.uncertain:
+            if open_address == address and open_high >= start and open_low - MARGIN_READ <= high:
+                raise ModelError("counter 0x%03X read at %d-%d depends on a free outcome at %d-%d"
+                                 % (address, low, high, open_low, open_high))
         count = 0
         for event_address, event_low, event_high in self.events:
             if event_address != address or event_low < start:
@@ -1767,7 +1801,7 @@ class ChipModel:
         asserts = [a for a, r in self.core_resets[1:]]
         for epoch in self.epochs:
             for lane in range(8):
-                encoder = LineEncoder()
+                disparities = {0}
                 for char in epoch[lane]:
                     out = char.cycle + L
                     cut = [a for a in asserts if char.cycle < a <= out + 1]
@@ -1779,11 +1813,29 @@ class ChipModel:
                     if out >= self.cycles:
                         raise ModelError("lane %d character at cycle %d leaves after the run"
                                          % (lane, char.cycle))
-                    value = self.out_char(char, encoder)
+                    value, free, disparities = self.out_forms(char, disparities)
                     slot = lines[out][lane]
                     slot[0] |= 1 << char.slot
+                    if free:
+                        slot[0] |= 4 << char.slot
                     slot[1] |= value << (18 * char.slot)
         return lines
+
+    def out_forms(self, char, disparities):
+        # Send a character from every running disparity still possible
+        # A free outcome leaves any disparity possible, and a character whose form
+        # differs between them is free as well, until saturation brings them together.
+        forms = {}
+        for disparity in sorted(disparities):
+            encoder = LineEncoder()
+            encoder.disparity = disparity
+            value = self.out_char(char, encoder)
+            forms[disparity] = (value, encoder.disparity)
+        values = set(v for v, _ in forms.values())
+        value = forms[min(forms)][0]
+        if char.codeword is not None and char.codeword.free:
+            return value, True, set(range(-31, 32))
+        return value, len(values) > 1, set(d for _, d in forms.values())
 
     def out_char(self, char, encoder):
         if char.role == "control":

@@ -1362,6 +1362,56 @@ replacement for packet 3001 waits, and replace packets 3001 and 3002.
     return run
 
 
+def run_cut_burst():
+    run = Run("cut_burst", 2424, """
+A burst of codewords cut short by SR takes one error table entry round twice
+before its first holder's verdict. Main delivers two characters a cycle. After
+an SR, codewords 0 to 6 carry two errors each on lane 0, and a pause of 400
+cycles lets read B pass them. Codeword 7 then carries five errors on lane 0, and
+codewords 8 to 22 are each cut short by an SR after one data character, so
+entry 7 is allocated to codeword 15 and again to codeword 23, which carries
+three errors on lane 0, before codeword 7's verdict arrives. Codeword 23 must
+leave corrected with its own errors and new parity. The outcome of codewords 7
+to 15 is free, so their characters, and every character whose form depends on
+the running disparity after them, are left unchecked. The single characters of
+codewords 16 to 22 are code violations of 18 ones, passed on as received,
+which saturate the disparity so that codeword 23 is checked exactly. The
+corrected, uncorrectable and late counters of lane 0 are read before codeword 7,
+and the framing and code violation counters of all four lanes at the end.
+""")
+    rng = run.rng
+    main = run.link([0, 1, 0, 1], Delivery(rng, full=True))
+
+    # Fill entries 0 to 7, with a pause before codeword 7
+    main.idle(4)
+    block = main.block(m.SR, 8, [], gaps={7: 800})
+    for number in block[:7]:
+        main.errors(0, number, 2)
+    main.errors(0, block[7], 5)
+
+    # Cut fifteen codewords short, the last seven on code violations
+    cuts = main.cut(15, 0)
+    for number in cuts[8:]:
+        for lane in range(4):
+            main.send_raw(lane, number, 0, 0x3FFFF)
+
+    # Reuse entry 7 for codeword 23
+    last = main.block(m.SR, 1, [])
+    main.errors(0, last[0], 3)
+    main.tail(4)
+    run.place()
+
+    # Read the counters around the burst
+    first = min(c["cycle"] for c in main.lanes[0] if c["codeword"] == block[7])
+    for name in ("corrected", "uncorrectable", "late"):
+        run.read(first - 100, m.lane_counter(0, name))
+    end = run.stream_end + m.L + 20
+    for lane in range(4):
+        for name in ("framing", "violation"):
+            run.read(end, m.lane_counter(lane, name))
+    return run
+
+
 def run_osd_leftover():
     run = Run("osd_leftover", 2020, """
 OSD words left over past the window's right edge. Both links have overlay on
@@ -1449,6 +1499,7 @@ RUNS = [
     ("stale_replacements", run_stale_replacements),
     ("stale_burst", run_stale_burst),
     ("osd_leftover", run_osd_leftover),
+    ("cut_burst", run_cut_burst),
 ]
 
 

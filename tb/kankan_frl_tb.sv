@@ -386,8 +386,17 @@ module kankan_frl_tb;
     logic [39:0] expected_lane;
     logic [39:0] actual_lane;
     expected = tx_memory[now];
-    for (int lane = 0; lane < LANES; lane++)
-      actual[40 * lane +: 40] = {2'b00, tx_valid[lane], tx_data[lane]};
+
+    // Take the model's value for a slot whose data the specification leaves free
+    // Bits 38 and 39 of a lane's expected word mark slots 0 and 1, and only the
+    // valid bits are compared there.
+    for (int lane = 0; lane < LANES; lane++) begin
+      actual[40 * lane +: 40] = {expected[40 * lane + 38 +: 2], tx_valid[lane], tx_data[lane]};
+      if (expected[40 * lane + 38])
+        actual[40 * lane +: 18] = expected[40 * lane +: 18];
+      if (expected[40 * lane + 39])
+        actual[40 * lane + 18 +: 18] = expected[40 * lane + 18 +: 18];
+    end
 
     if (now >= first_compare_cycle && actual !== expected) begin
       for (int lane = 0; lane < LANES; lane++) begin
