@@ -194,8 +194,11 @@ module error_table (
       held_next          = held_stored;
 
       // A holder that is reallocated before its verdict still has results on
-      // the way, so they are dropped until its verdict arrives.
-      stale_now          = allocate_hit ? (held_stored && !present_stored && !framing_stored) : stale_stored;
+      // the way, so they are dropped until its verdict arrives. An entry that
+      // is still stale stays so when a cut holder, which has no verdict to
+      // come, is replaced in turn.
+      stale_now          = allocate_hit ? (stale_stored || (held_stored && !present_stored && !framing_stored))
+                                        : stale_stored;
       stale_next         = stale_now;
 
       if (allocate_hit) begin
