@@ -22,6 +22,35 @@ global_connect
 
 # route in detail
 detailed_route -output_drc $build_dir/route.drc.rpt -bottom_routing_layer M2 -top_routing_layer $top_layer
+
+# route the nets of any violation left again, with the rest of the wiring held
+# With release 1.2's error table the router ended with 7 violations at the
+# SRAM pins, where more nets than tracks met on M5 (run lane-13). Routed
+# again alone, those nets found other ways in.
+set block [ord::get_db_block]
+for {set round 1} {$round <= 2 && [file size $build_dir/route.drc.rpt] > 0} {incr round} {
+  set nets {}
+  set file [open $build_dir/route.drc.rpt]
+  foreach line [split [read $file] \n] {
+    if {[regexp {srcs:(.*)} $line -> sources]} {
+      foreach word $sources {
+        if {[regsub {^net:} $word {} name]} {
+          lappend nets $name
+        }
+      }
+    }
+  }
+  close $file
+  set nets [lsort -unique $nets]
+  puts "route: round $round, the wires of [llength $nets] nets with violations routed again"
+  foreach name $nets {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  detailed_route -output_drc $build_dir/route.drc.rpt -bottom_routing_layer M2 -top_routing_layer $top_layer
+}
 check_power_grid -net VDD
 check_power_grid -net VSS
 
