@@ -231,3 +231,76 @@ Findings after RTL freeze
        VSS column, and the drop analysis feeds both edge rows
        (specification, Power grid and IR budget).
      - ``make ir-spread`` on run top-16
+   * - 4
+     - At an audio header the link dropped at most one stale replacement, so
+       a packet with two or more stale replacements ahead of its own, such as
+       a burst that the processor sent late, passed unchanged. The
+       specification listed it as a known limit, and no case reached it.
+     - medium
+     - Each slot keeps a registered stale flag, set once an audio header
+       with its packet number or a later one has passed, and a stale
+       replacement is dropped as soon as it reaches a slot, whole or not,
+       one a cycle, without waiting for a header (specification, Audio
+       replacement). Replacements for packets that never reached the link
+       remain limited to one ahead of the packet's own.
+     - cases ``stale_replacements`` and ``stale_burst``, which fail on
+       release 1.1's RTL (commit b95aba8)
+   * - 5
+     - Index words left past the window's right edge were dropped one a
+       cycle at the next video header, so when the window started at a
+       packet's first pixel the next line's first word could be dropped as
+       late with them.
+     - medium
+     - With overlay enabled, a word whose next index is of the current
+       frame and beyond ``win_x1`` is dropped as late at once, while the
+       line still passes (specification, OSD data). A window that reaches
+       past the end of the line keeps the old behaviour, which the
+       specification states.
+     - case ``osd_leftover``, which fails on release 1.1's RTL
+   * - 6
+     - Release 1.1's top lost about 90 ps of setup from placement to the
+       finish stage. The band's port registers had a clock tree of their
+       own that met the stock tree only at the ``clk_core`` pin, so every
+       path from them into the band carried the derate on about 600 ps of
+       clock at both ends, and hold repair at the fast corner put up to
+       270 ps (at SS) of delay cells on those paths. Hold was also repaired
+       to 15 ps at every stage on that stage's estimates: 24,564 buffers,
+       which took the band from 69.7% placed to 83.2% final and left 1,598
+       global-route edges over the router's reserve.
+     - medium
+     - The band's port registers are clocked by the stock tree. Hold is
+       repaired after global routing, in the finish stage and in the
+       sign-off ECO round, each to its own margin, with the kit's delay
+       cells allowed. The ECO round repairs and reports on sign-off's
+       extraction (specification, Clocking).
+     - runs top-17 to top-20 on release 1.1's netlist and top-21
+       (``runs/band_closure.rst``)
+   * - 7
+     - Flat timing counted the transmit budget from the register that the
+       constraints name for the mean arrival, at its early arrival, and read
+       +12.7 ps at SS where sign-off read +101.4 ps.
+     - low
+     - Flat timing re-states every port delay against the level's own mean
+       arrival, late for maximum delays and early for minimum ones, as
+       sign-off times its reference register. Every budget now agrees
+       with sign-off within 1.3 ps on release 1.1's layout.
+     - ``make flat-timing`` and its self-test on release 1.1's layout
+
+Release 1.2 also adds four top-level cases that found no fault, on release
+1.1's RTL or on 1.2's: ``counter_saturation`` (the eight lanes'
+code-violation counters held at 0xFFFF), ``deskew_overflow`` (unlock and
+re-lock when a deskew FIFO fills), ``depth3_window`` (depth-3 units inside a
+window pass unchanged) and ``splice_decisions`` (stale and missing decisions
+counted through the top). The other 61 status counters would need 65,000 to
+3.2 million cycles to saturate through the pins, which the bench's run time
+does not allow, so their saturation is not tested.
+
+Two weaknesses were found by reasoning and are not tested. A lane drops at
+most two stale decisions a cycle, shared by its two slots, so a backlog of
+three or more stale decisions does not clear while the lane receives two
+characters every cycle, and every character in that time misses its
+decision (one 20-cycle pause in ``splice_decisions`` cost lane 0 of the
+main link 66 decisions). A backlog of eight or more could reach a later
+character with the same tag. The processor can also keep both replacement
+slots holding replacements for two coming packets with stale ones behind
+them at the PHY's peak rate, which no case drives.

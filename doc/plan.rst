@@ -786,8 +786,8 @@ multiplexer. The sizes are corrected rather than met by cutting function,
 and no logic is added to reach a size. The sign-off configuration plans
 134,000 cells for the top's own logic, twice its corrected plan, and 40,000
 for the partition, twice its first plan, and its size check allows 1.5
-times each. Run release-1.1 counts 67,834 cells in the top and 27,312 in
-the partition, buffers and ties aside.
+times each. Run top-26 counts 68,528 cells in the top and lane-15
+27,589 in the partition, buffers and ties aside.
 
 Floorplan of the partition
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -819,6 +819,14 @@ Die                             149.63 x 66.42 um
 Outline ratio                   2.25
 Utilization after placement     54.3%
 =============================== =================
+
+Release 1.1 fixed the core at 145.746 x 62.64 um (die 150.066 x 66.96 um),
+and the floorplan keeps it, since the partition's width sets the top's and
+with it the pins of the top's east edge. It still reports the core that
+the netlist would need, and the planned utilization in the kept core. With
+release 1.2's netlist (cell area 3,903 um2, scan growth 296 um2) the
+netlist would need a core one site wider, and the kept core is planned at
+54.0%.
 
 The two ``fakeregfile_128x64`` macros (8.36 x 33.6 um, all signal pins on the
 west edge on M4) stand on the south edge of the core, 14 um apart and centred
@@ -858,20 +866,21 @@ west column and lane 2r+1 in the east column of row r, and row 0 is the
 northmost, so the main link fills rows 0 and 1 and zone-2 rows 2 and 3. The
 columns are 8.1 um apart and every row has an 8.1 um channel below it. A
 strip of 8.64 um along the west and east die edges holds the edge registers,
-and the band along the north edge holds the rest of the top's cells at 65%
-utilization:
+and the band along the north edge holds the rest of the top's cells:
 
 .. code-block:: text
 
    core width  = 2 x strip + 2 x partition width + column gap
    core height = 4 x (partition height + row gap) + band
-   band        = top cell area with scan / (0.65 x core width)
 
-With the top's current netlist of 61,950 cells (11,430 um2 with scan) and the
-partition above, the band is 53.8 um high, the die 331.13 x 360.72 um, and the
-outline ratio 0.92. That is near the low end of 0.9 to 1.1, so if the top
-grows you can raise the partition's outline ratio to 2.3 before the check
-fails.
+The band was sized in release 1.1 for the top's cells with scan at 65%
+utilization, which gave 59.4 um. Release 1.2 keeps that height, so that the
+outline and the pins on the north edge do not move: the die is 329.886 x
+363.96 um and the outline ratio 0.91. The top's netlist of 68,536 cells
+(12,615 um2 with scan) plans the band at 65.2%. The project's ``make
+density`` reports the band at 70.2% once placed and 78.3% after the sign-off
+ECO round, against 69.7% and 83.2% in release 1.1, whose hold repair had
+added 24,564 buffers.
 
 Each partition has a 1 um keep-out. The channel between the two columns has no
 rows at all, and the row channels carry soft blockages, which global placement
@@ -924,10 +933,11 @@ with a partition or a die edge, must lie within 30 ps of their mean arrival,
 over the top and its partitions, at SS and at FF. The top therefore has two
 trees on ``clk_core``:
 
-* The stock tree clocks the band's other registers and its clock gates, from
-  BUFx4 to BUFx12f cells, bounded to 30 ps of skew.
-* A port tree of its own clocks the port registers and the partition clock
-  pins. A trunk buffer beside the ``clk_core`` pin feeds a shallow tree over
+* The stock tree clocks the band's registers, its port registers among them,
+  and its clock gates, from LVT BUFx4 to BUFx12f cells, bounded to 30 ps of
+  skew.
+* A port tree of its own clocks the edge registers in the strips and the
+  partition clock pins. A trunk buffer beside the ``clk_core`` pin feeds a shallow tree over
   the eight partition pins and a tree over clusters of at most 24 port
   registers within 40 um. Each node of a tree drives up to four children at
   the middle of their box, because each buffer stage costs about 45 ps at
@@ -940,9 +950,21 @@ trees on ``clk_core``:
   the top measures it behind a leaf (166 ps at SS, 88 ps at FF), so its pin
   is reached that much before the top's port registers.
 
+The band's port registers feed the link's logic, and in release 1.1 they had
+a tree of their own that met the stock tree only at the ``clk_core`` pin.
+Every path from them into the band then carried the 5% derate on about
+600 ps of clock at both ends, and the fast corner's hold repair added up to
+270 ps (at SS) of delay cells to the same paths, so the finish stage read
+-62.1 ps. On the stock tree, those paths share the tree down to its lower
+levels. Both trees are built from LVT buffers (the port tree's delay buffers
+stay RVT), since the stock tree reaches the band's 18,800 registers through
+up to 15 stages, and with RVT buffers it took about 600 ps at SS, so that a
+path inside the band that parted near the root carried the derate on most of
+it.
+
 The clock tree stage finds the port registers by query, from the
 partitions' data pins and the ``rx_``, ``tx_`` and scan ports, and keeps only
-those on the ungated clock net. It measures each leaf of the port tree and
+those on the ungated clock net and outside the band. It measures each leaf of the port tree and
 takes the later of the stock tree's mean and the latest leaf as the target.
 Sign-off counts the port skew from the mean arrival at all the top's
 registers, so when the latest leaf is later, delay buffers (BUFx4, about
@@ -955,7 +977,8 @@ corners, and reports each leaf's arrival at both corners.
 Placement estimates put the routed arrivals of the leaves up to 50 ps apart,
 so the sign-off ECO round trims the tree again on the extracted wires, from
 the same extraction as sign-off's (OpenRCX with the platform's rules and
-the cuts' resistances). It measures every leaf at both corners and at each
+the cuts' resistances). The round also repairs and reports its timing on
+that extraction. It measures every leaf at both corners and at each
 size of its buffer. Wire
 delay does not scale between the corners while cell delay does, so a leaf
 behind long wires comes late at FF when it is on time at SS. The round
@@ -967,6 +990,13 @@ the port registers closest to their own mean (each partition counting its
 the top's registers. The round then repairs setup and hold, since the
 synchronous reset's paths to the port registers can lose a few ps. The
 project's ``port-register-skew`` check then measures the routed layout.
+
+The top's hold is repaired after global routing to 15 ps, in the finish
+stage on the extracted wires to 5 ps, and in the sign-off ECO round on
+sign-off's extraction to 10 ps, with the kit's HB delay cells allowed for
+that repair alone. Release 1.1 repaired to 15 ps at every stage from the
+clock tree on, so each stage added buffers to paths that its own estimate
+had moved by a few ps (24,564 in all, against 11,481 now).
 
 In the partition, the SRAM clock pins are taken off the
 clock net while the tree is built. Each SRAM then gets a leaf of its own, a
@@ -1018,7 +1048,9 @@ Port budgets
 ~~~~~~~~~~~~
 
 Every port budget is counted from the mean clock arrival at the registers of
-its level, so a budget does not change when the clock tree is built. Setup
+its level, so a budget does not change when the clock tree is built. The
+sign-off command and the project's flat timing take that mean at its late
+arrival for a maximum delay and at its early arrival for a minimum delay. Setup
 uncertainty is 28 ps and hold uncertainty 8 ps. Cells and nets are derated by
 5% early and late, and the SRAM, whose Liberty is a typical view only, by 10%.
 
@@ -1130,9 +1162,13 @@ The top-level testbench drives the cases in ``tests/cases/``, which the
 reference model generates, and prints ``FIGURE latency_cycles`` (worst lane),
 ``FIGURE latency_spread_cycles`` (worst minus best lane) and, in the
 sustained workload, ``FIGURE codeword_cycles`` (mean cycles per codeword at
-the east pins). The cases deliver 0.64 characters a cycle on each lane, and
+the east pins). Most cases deliver 0.64 characters a cycle on each lane, and
 0.66 in ``reset_core``, so that every codeword meets the PHY's 159-cycle
-guarantee. The sustained workload drives two characters every cycle.
+guarantee. ``deskew_overflow`` and ``splice_decisions`` pause or stall a lane
+on purpose, and some newer cases deliver 0.75 characters a cycle. The
+sustained workload drives two characters every cycle. A run may name several
+cases (``+test=config,counter_saturation``), which it drives one after the
+other, since the sign-off bench takes at most twelve runs.
 
 Sign-off checks of the project
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1160,6 +1196,8 @@ Check                   Holds when                                           Bad
                         many clocks as it has flops, before and after a      clock, an untied scan enable and a
                         capture cycle                                        chain ending on a synchronizer
 ``check_floorplan.py``  the floorplan rules above                            ``tests/cases/floorplan_bad``
+``pin-check``           every pin shape of the top's abstract and its        release 1.0's abstract
+                        outline equal release 1.1's                          (``tests/cases/lane_order_bad``)
 ``memory-check``        no 256x64 instance in any netlist or layout          ``tests/cases/memory_256x64``
 ``vt-check``            SLVT cells at most 28% of each netlist               a netlist of three SLVT cells in four,
                                                                              75% (``tests/cases/vt_bad``)

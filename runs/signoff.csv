@@ -2,31 +2,31 @@ name,figure,value
 frl_lane,bench_codeword_cycles,49.51
 frl_lane,bench_latency_cycles,222
 frl_lane,bench_latency_spread_cycles,0
-frl_lane,cell_area_um2,4542.19
+frl_lane,cell_area_um2,4494.15
 frl_lane,core_area_um2,9129.53
 frl_lane,die_area_um2,10048.4
 frl_lane,excepted_endpoints,0
 frl_lane,exceptions,2
-frl_lane,hold_slack_ns,0.007109
+frl_lane,hold_slack_ns,0.009288
 frl_lane,period_ns,0.943
-frl_lane,power_mw,28.2555
-frl_lane,setup_slack_ns,0.032205
-frl_lane,synth_cells,27318
+frl_lane,power_mw,28.2948
+frl_lane,setup_slack_ns,0.030024
+frl_lane,synth_cells,27589
 frl_lane,timed_endpoints,16800
-frl_lane,wire_length_um,166530
+frl_lane,wire_length_um,170014
 kankan_frl,bench_codeword_cycles,49.51
 kankan_frl,bench_latency_cycles,222
 kankan_frl,bench_latency_spread_cycles,0
-kankan_frl,cell_area_um2,16984
+kankan_frl,cell_area_um2,16048.4
 kankan_frl,core_area_um2,117087
 kankan_frl,die_area_um2,120065
-kankan_frl,excepted_endpoints,40854
+kankan_frl,excepted_endpoints,40938
 kankan_frl,exceptions,14
-kankan_frl,hold_slack_ns,0.007541
+kankan_frl,hold_slack_ns,0.010657
 kankan_frl,max_delays_ns,10.943
 kankan_frl,period_ns,0.943
-kankan_frl,power_mw,270.139
-kankan_frl,setup_slack_ns,0
-kankan_frl,synth_cells,68011
-kankan_frl,timed_endpoints,82682
-kankan_frl,wire_length_um,1.02683e+06
+kankan_frl,power_mw,266.93
+kankan_frl,setup_slack_ns,0.03288
+kankan_frl,synth_cells,68528
+kankan_frl,timed_endpoints,82854
+kankan_frl,wire_length_um,991198
