@@ -4,7 +4,7 @@ Kankan-FRL integration notes
 Kankan-FRL is delivered as the top ``kankan_frl`` with eight instances of the
 hardened lane partition ``frl_lane`` (``u_lane0`` to ``u_lane7``). The only
 other macros are the partitions' 16 ``fakeregfile_128x64`` SRAMs, two in each
-lane. You place it as one block of 329.89 x 363.96 um (run top-16), with its
+lane. You place it as one block of 329.89 x 363.96 um (run top-26), with its
 receive lanes on the west edge, its transmit lanes on the east edge, the
 sideband on the north edge and the test pins on the south edge. The function
 and the derivation of every budget below are in the design plan (Kankan-FRL
@@ -22,7 +22,9 @@ of its own row, and both edges hold the lanes in order from north to south,
 lane 0 northmost. In row r, lane 2r takes the upper half of both edges and
 lane 2r+1 the lower half. Release 1.0 had the transmit lanes of each row
 swapped on the east edge, so if you placed that release, the transmit pins
-move (``doc/release_notes.rst``).
+move (``doc/release_notes.rst``). Release 1.2 keeps every pin and the outline
+of release 1.1's abstract, which the project's ``make pin-check`` holds, so no
+pin moved.
 
 =================================== ====== ===== ==========================================
 Pins                                Edge   Layer Order
@@ -124,17 +126,18 @@ Both clocks carry 28 ps of setup and 8 ps of hold uncertainty, and cells and
 nets are derated by 5% early and late.
 
 The top has two trees on ``clk_core`` (Kankan-FRL specification, Clocking):
-the stock tree for the band's registers and clock gates, and a port tree for
-the port registers and the eight partition clock pins, trimmed on the
-extracted wires in the sign-off ECO round. In run top-16, flat timing puts
-every port register of the top and its partitions within 23.6 ps (SS) and
-21.8 ps (FF) of their mean arrival, which is 593.6 ps at SS and 322.3 ps at
-FF. The mean arrival at all the top's registers, from which the port
-budgets count, is 607.0 ps at SS, 424.7 ps at TT and 321.8 ps at FF
-(sign-off's clocks check). A partition's clock pin is reached about 166 ps
+the stock tree for the band's registers, its port registers among them, and
+its clock gates, and a port tree for the edge registers and the eight
+partition clock pins, trimmed on the extracted wires in the sign-off ECO
+round. Both use LVT buffers. In run top-26, flat timing puts every port
+register of the top and its partitions within 19.0 ps (SS) and 19.0 ps (FF)
+of their mean arrival, which is 443.1 ps at SS and 264.8 ps at FF. The mean
+arrival at all the top's registers, from which the port budgets count, is
+446.7 ps at SS, 331.6 ps at TT and 266.9 ps at FF (sign-off's clocks
+check). A partition's clock pin is reached about 166 ps
 (SS) and 88 ps (FF) before the top's port registers, which is the
 partition's own insertion delay in the top. The ``clk_sb`` port registers
-lie within 9.4 ps (SS) and 9.3 ps (FF) of their mean of 248.2 ps (SS).
+lie within 7.4 ps (SS) and 6.0 ps (FF) of their mean of 171.7 ps (SS).
 
 The sideband FIFOs cross between the two clocks on Gray-coded pointers. Every
 crossing is bounded to one core period (943 ps) in both directions, and hold
@@ -219,9 +222,9 @@ a chain with an odd count of inversions delivers its pattern inverted at
 =============== ====== ================ ================ ================= ===========
 Level           Chains Flops a chain    Lockup latches   Inverted at out   Run
 =============== ====== ================ ================ ================= ===========
-``kankan_frl``  8      6,560 to 6,569   3, 1 in chains   chains 3 and 7    release-1.1
-                                        6 and 7
-``frl_lane``    4      1,014 to 1,015   none             chains 1 and 3    release-1.1
+``kankan_frl``  8      6,565 to 6,574   3, 1 in chains   chains 0 and 4    top-26
+                                        2, 6 and 7
+``frl_lane``    4      1,014 to 1,015   none             chains 1 and 3    lane-15
 =============== ====== ================ ================ ================= ===========
 
 The project's scan shift simulation shifts a pattern through every chain of
@@ -250,39 +253,38 @@ counted at 3 mW.
 ============== ============================================ ====== ====== ====== =======
 Level          Analysis                                     Limit  VDD    VSS    Run
 ============== ============================================ ====== ====== ====== =======
-``frl_lane``   its own sign-off                             0.5%   0.252% 0.280% lane-10
-``kankan_frl`` partitions' current spread along their pins  2.0%   1.502% 1.685% top-16
-``kankan_frl`` sign-off command, each partition's current   2.0%   3.54%  2.74%  top-16
+``frl_lane``   its own sign-off                             0.5%   0.314% 0.262% lane-15
+``kankan_frl`` partitions' current spread along their pins  2.0%   1.392% 1.259% top-26
+``kankan_frl`` sign-off command, each partition's current   2.0%   3.54%  2.75%  top-26
                at the middle of its supply stripes
 ============== ============================================ ====== ====== ====== =======
 
 The spread analysis is the project's ``make ir-spread``. With it the two
-levels together come to 1.75% on VDD and 1.97% on VSS, within 2.5%. On the
-sustained workload at TT the top draws 270.1 mW (run top-16), of which
-226.0 mW are the eight partitions at 28.3 mW each (run lane-10). Power and
+levels together come to 1.70% on VDD and 1.52% on VSS, within 2.5%. On the
+sustained workload at TT the top draws 266.9 mW (run top-26), of which
+226.4 mW are the eight partitions at 28.3 mW each (run lane-15). Power and
 drop through the SRAMs rest on their Liberty power and the 3 mW, so they are
 estimates.
 
 Open items and known weaknesses
 -------------------------------
 
-The top is not signed off: its whole sign-off run (release-1.1) ends
+The top is not signed off: its whole sign-off run (release-1.2) ends
 SIGNOFF OPEN on one item, which stands in the pending list of the sign-off
 configuration with its figure. The top's size is not among the open items: its
 plan was corrected after its first synthesis (66,630 cells) to about 67,000
 cells of its own, and the sign-off configuration plans twice that,
-134,000, against the 67,834 cells (buffers and ties aside) of run
-release-1.1.
+134,000, against the 68,528 cells (buffers and ties aside) of run top-26.
 
 ================================= =================================================== ===========
 Item                              Figure                                              Run
 ================================= =================================================== ===========
-static drop, sign-off command     3.54% on VDD and 2.74% on VSS against 2.0%, where   top-16,
-(``tool:``)                       the command draws each partition's current at the   release-1.1
+static drop, sign-off command     3.54% on VDD and 2.75% on VSS against 2.0%, where   top-26,
+(``tool:``)                       the command draws each partition's current at the   release-1.2
                                   middle of its M6 supply pins. The project's spread
-                                  analysis reads 1.50% and 1.69%, and with the
-                                  partition's own 0.25% and 0.28% the levels come to
-                                  1.75% and 1.97% against 2.5%
+                                  analysis reads 1.39% and 1.26%, and with the
+                                  partition's own 0.31% and 0.26% the levels come to
+                                  1.70% and 1.52% against 2.5%
 ================================= =================================================== ===========
 
 These weaknesses fail no check:
@@ -290,31 +292,31 @@ These weaknesses fail no check:
 ================================= =================================================== ===========
 Weakness                          Figure                                              Run
 ================================= =================================================== ===========
-stale replacements                a link drops at most one stale replacement at an    none
-                                  audio header, so with two or more stale ones ahead
-                                  that packet is not replaced. The bench does not
-                                  reach this
-OSD words after a long run        when the window starts at a packet's first pixel    none
-                                  and two or more index words are left from the
-                                  previous line, the next line's first word can be
-                                  dropped as late
-partition mutants                 four survivors over the partition's draws (28 of    lane-10,
-                                  30 and 18 of 20 caught), argued equivalent from the release-1.1
-                                  RTL, not proved by a tool
-port tree latency                 the port tree's repeaters put ``clk_core`` about    top-16
-                                  33 ps later at the top's registers on placement
-                                  estimates (607.0 ps at SS at sign-off); the
-                                  sign-off ECO round's repair closed the -62.1 ps
-                                  that the finish stage read on paths inside the
-                                  band (+4.2 ps to flip-flops at sign-off)
-transmit budget in flat timing    flat timing counts the 380 ps from the register     top-16
-                                  that the constraints name for the mean arrival
-                                  and reads +12.7 ps at SS, where sign-off, counting
-                                  from the mean, reads +101.4 ps
+replacements for lost packets     a replacement for an audio packet that never        none
+                                  reached the link becomes stale only at the next
+                                  audio header, so with two or more of them ahead of
+                                  a packet's own replacement that packet passes
+                                  unchanged
+OSD window past the line's end    with ``win_x1`` beyond the line's last pixel, two   none
+                                  or more words left past the line's end can still
+                                  take the next line's first word as late when its
+                                  window starts at a packet's first pixel
+counter saturation                only the lanes' code-violation counters are driven  top bench
+                                  to saturation; the other 61 need 65,000 to 3.2
+                                  million cycles through the pins
+stale splice decisions            a lane drops at most two stale decisions a cycle,   none
+                                  so a backlog of three or more does not clear while
+                                  the lane receives two characters every cycle
+                                  (found by reasoning, not tested)
+partition mutants                 four survivors over the partition's draws (28 of    lane-15
+                                  30 and 18 of 20 caught); no proof by the machine's
+                                  equivalence tool ended (``make mutant-proofs``)
+global-route reserve              1,214 edges of the band over the capacity that the  top-26
+                                  router's 25% reserve leaves, all with free tracks,
+                                  below the sideband's pins held in release 1.1's
+                                  places
 ================================= =================================================== ===========
 
-The stale replacements and the late OSD words are limits of the link as the
-plan states them (Kankan-FRL design plan, Audio replacement and OSD data).
-Counter saturation, the unlock when a deskew FIFO fills, and units of depth 3
-inside a window are not yet tested at the top level. Stale and missing
-decisions are tested by the lane's own testbench only.
+To avoid the second weakness, set ``win_x1`` to at most the last pixel of
+the line or end each OSD run within the line (Kankan-FRL design plan, OSD
+data, and Audio replacement for the first).

@@ -878,7 +878,7 @@ utilization, which gave 59.4 um. Release 1.2 keeps that height, so that the
 outline and the pins on the north edge do not move: the die is 329.886 x
 363.96 um and the outline ratio 0.91. The top's netlist of 68,536 cells
 (12,615 um2 with scan) plans the band at 65.2%. The project's ``make
-density`` reports the band at 70.2% once placed and 78.3% after the sign-off
+density`` reports the band at 70.6% once placed and 78.9% after the sign-off
 ECO round, against 69.7% and 83.2% in release 1.1, whose hold repair had
 added 24,564 buffers.
 
@@ -960,18 +960,18 @@ levels. Both trees are built from LVT buffers (the port tree's delay buffers
 stay RVT), since the stock tree reaches the band's 18,800 registers through
 up to 15 stages, and with RVT buffers it took about 600 ps at SS, so that a
 path inside the band that parted near the root carried the derate on most of
-it.
+it. The finish stage now reads +37.4 ps (run top-26).
 
-The clock tree stage finds the port registers by query, from the
-partitions' data pins and the ``rx_``, ``tx_`` and scan ports, and keeps only
-those on the ungated clock net and outside the band. It measures each leaf of the port tree and
-takes the later of the stock tree's mean and the latest leaf as the target.
-Sign-off counts the port skew from the mean arrival at all the top's
-registers, so when the latest leaf is later, delay buffers (BUFx4, about
-28 ps each at SS on placement estimates) go ahead of the stock tree's root
-until its mean reaches the target. Delay buffers ahead of the port trees'
-roots and of each early leaf then bring every leaf to it. Last, the stage
-sizes each leaf buffer for the least distance from the target at both
+The clock tree stage finds the port registers by query, from the partitions'
+data pins and the ``rx_``, ``tx_`` and scan ports, and keeps only those on
+the ungated clock net and outside the band. It measures each leaf of the
+port tree and takes the later of the stock tree's mean and the latest leaf
+as the target. Sign-off counts the port skew from the mean arrival at all
+the top's registers, so when the latest leaf is later, delay buffers (BUFx4,
+about 28 ps each at SS on placement estimates) go ahead of the stock tree's
+root until its mean reaches the target. Delay buffers ahead of the port
+trees' roots and of each early leaf then bring every leaf to it. Last, the
+stage sizes each leaf buffer for the least distance from the target at both
 corners, and reports each leaf's arrival at both corners.
 
 Placement estimates put the routed arrivals of the leaves up to 50 ps apart,
@@ -996,7 +996,7 @@ stage on the extracted wires to 5 ps, and in the sign-off ECO round on
 sign-off's extraction to 10 ps, with the kit's HB delay cells allowed for
 that repair alone. Release 1.1 repaired to 15 ps at every stage from the
 clock tree on, so each stage added buffers to paths that its own estimate
-had moved by a few ps (24,564 in all, against 11,481 now).
+had moved by a few ps (24,564 in all, against 11,132 in run top-26).
 
 In the partition, the SRAM clock pins are taken off the
 clock net while the tree is built. Each SRAM then gets a leaf of its own, a

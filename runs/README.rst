@@ -7,7 +7,7 @@ uncertainty, and hold at the fast corner. Figures of the top that pass through
 a partition, and every figure that touches an SRAM, rest on the SRAM's typical
 timing view and are estimates. Records of the runs are in this folder, and
 ``signoff.csv`` holds the figures that the sign-off command recorded for
-both levels in runs lane-11 and top-16, which run release-1.1 compared its
+both levels in runs lane-15 and top-26, which run release-1.2 compared its
 own with. Other runs give theirs in their records. Port skew is the furthest port register from the port
 registers' mean arrival of ``clk_core``, over the top and its partitions, in
 flat timing (limit 30 ps).
@@ -433,3 +433,146 @@ flat timing (limit 30 ps).
      - 0
      - 4,542 / 16,984
      - release-1.1.rst, signoff.csv
+   * - top-17
+     - kankan_frl
+     - release 1.1's placed database, no hold repair at the clock tree stage, HB delay cells for hold, ECO round on OpenRCX (six threads)
+     - ECO round
+     - -66.9 (finish), 0.0 (ECO)
+     - -4,952 (finish)
+     - +8.0
+     - none (1,533 edges over the reserve)
+     - 0
+     - n/a
+     - band_closure.rst
+   * - top-18
+     - kankan_frl
+     - top-17 and the stock tree hung from the port registers' tree root
+     - ECO round
+     - -48.8 (finish), 0.0 (ECO)
+     - -1,395 (finish)
+     - +4.8
+     - none (1,467 edges over the reserve)
+     - 0
+     - n/a
+     - band_closure.rst
+   * - top-19
+     - kankan_frl
+     - top-17 and the band's port registers on the stock tree
+     - ECO round
+     - +10.5 (finish), +11.7 (ECO)
+     - 0
+     - +8.7
+     - none (854 edges over the reserve)
+     - 0
+     - n/a
+     - band_closure.rst
+   * - top-20
+     - kankan_frl
+     - top-19 with hold margins of 5 ps (finish) and 10 ps (ECO round)
+     - ECO round
+     - +11.2 (finish), +11.8 (ECO)
+     - 0
+     - +8.8
+     - none (854 edges over the reserve)
+     - 0
+     - n/a
+     - band_closure.rst
+   * - top-21
+     - kankan_frl
+     - release 1.2's netlist, changes of top-20, band held at 59.4 um, pins from the pin placer
+     - ECO round (647 pins moved, not kept)
+     - -0.6 (finish), +10.3 (ECO)
+     - -0.6 (finish)
+     - +10.4
+     - none (433 edges over the reserve)
+     - 0
+     - n/a
+     - band_closure.rst
+   * - top-22
+     - kankan_frl
+     - top-21 with every signal pin in release 1.1's place
+     - ECO round
+     - -34.0 (finish), -26.0 (ECO)
+     - -1,156 (finish)
+     - +10.0
+     - none (1,945 edges over the reserve)
+     - 0
+     - n/a
+     - band_closure.rst
+   * - top-23
+     - kankan_frl
+     - top-22 and SLVT cells for repair (six threads)
+     - finish; ECO round stopped (OpenRCX reads no SLVT abstract)
+     - -13.4 (finish)
+     - -54 (finish)
+     - +12.6 (finish)
+     - none (1,068 edges over the reserve)
+     - 0
+     - n/a
+     - band_closure.rst
+   * - top-24
+     - kankan_frl
+     - top-22 and LVT clock buffers (six threads)
+     - ECO round
+     - +44.8 (finish), +48.2 (ECO)
+     - 0
+     - +9.7
+     - none (1,403 edges over the reserve)
+     - 0
+     - n/a
+     - band_closure.rst
+   * - top-25
+     - kankan_frl
+     - commit 0e4335c, top-24 at eight threads; its whole sign-off run with ``--record`` on the partition of release 1.1
+     - GDS, whole sign-off (SIGNOFF FAIL on ``rebuilt`` before the views were renewed, open on the drop row)
+     - +49.6
+     - 0
+     - +9.7
+     - none (1,403 edges over the reserve)
+     - 0
+     - 16,075
+     - band_closure.rst
+   * - lane-13
+     - frl_lane
+     - error table's fix for ``cut_burst``
+     - GDS with 7 routing violations at the SRAM pins; the core came out one site wider
+     - +28.9 (flow, on global-route estimates)
+     - 0
+     - +10.1
+     - none
+     - 7
+     - n/a
+     - band_closure.rst
+   * - lane-14
+     - frl_lane
+     - lane-13 with the violations' nets routed again
+     - GDS (not kept, one site wider)
+     - +29.1 (flow)
+     - 0
+     - +8.5
+     - none
+     - 0
+     - n/a
+     - band_closure.rst
+   * - lane-15
+     - frl_lane
+     - commit 60ba0f5, error table's fix, release 1.1's core kept
+     - GDS, whole sign-off with ``--record``, SIGNOFF PASS (after a first run that failed ``rebuilt`` before the views were renewed)
+     - +30.0
+     - 0
+     - +9.3
+     - none
+     - 0
+     - 4,494
+     - band_closure.rst, signoff.csv
+   * - top-26
+     - kankan_frl
+     - commit 60ba0f5 on lane-15's views; port skew 19.0 ps (SS), 19.0 ps (FF)
+     - GDS, whole sign-off with ``--record`` (SIGNOFF FAIL on ``levels`` only, since lane-15's report then still read FAIL; open on the drop row), own checks 15 of 15 PASS
+     - +32.9 (a lockup latch; flat +32.1)
+     - 0
+     - +10.7 (flat +9.3)
+     - none (1,214 edges over the reserve, all with free tracks)
+     - 0
+     - 16,048
+     - band_closure.rst, signoff.csv
