@@ -1,6 +1,112 @@
 Kankan-FRL release notes
 ========================
 
+1.2
+---
+
+Release 1.2 is the design on the tree of commit 22d7e6a, built and signed
+off from a fresh clone in run release-1.2 (``runs/release-1.2.rst``).
+Release 1.1 stays buildable from its own commit, b95aba8. The top keeps
+release 1.1's outline and every pin of its abstract (``make pin-check``), so
+a block placed for 1.1 takes 1.2 unchanged.
+
+What changed, and why
+~~~~~~~~~~~~~~~~~~~~~
+
+* The link drops a stale replacement as soon as it reaches one of its two
+  slots, whole or part-loaded, without waiting for an audio header, so a
+  packet is replaced however many stale replacements stand ahead of its own,
+  up to what the queue and the slots hold, when its replacement enters the
+  queue at least 20 cycles before its header reaches the parser
+  (Kankan-FRL design plan, Audio replacement). Release 1.1 dropped one at a
+  header. Cases ``stale_replacements`` and ``stale_burst`` fail on 1.1.
+* The link drops index words past the window's right edge while the line
+  still passes, so the next line's first word is used whatever pixel the
+  window starts on (OSD data). Case ``osd_leftover`` fails on 1.1.
+* The partition's error table keeps an entry stale when a cut codeword
+  that took it is replaced in turn. In release 1.1 a burst of codewords cut
+  short by SR could bring an entry round twice before its first holder's
+  verdict, and that holder's corrections then landed on the next full
+  codeword, which left with wrong characters, ``dec_bad`` low and new
+  parity. The surviving mutant 21 led to it; case ``cut_burst`` fails on
+  1.1. The partition keeps release 1.1's outline.
+* Top-level cases for counter saturation (the lanes' code-violation
+  counters), the unlock and re-lock when a deskew FIFO fills, units of depth
+  3 inside a window, and stale and missing splice decisions. They pass on 1.1
+  and 1.2.
+* The top's clock trees: the band's port registers are clocked by the stock
+  tree, and both trees are built from LVT buffers. Hold is repaired once on
+  each extraction with the kit's delay cells, and the sign-off ECO round
+  repairs and reports on sign-off's extraction. The finish stage reads
+  +37.4 ps against 1.1's -62.1 ps, and the top holds 11,132 hold buffers
+  against 24,564 (``runs/band_closure.rst``).
+* Flat timing counts every port budget from the mean clock arrival as
+  sign-off does, and agrees with it within 1.3 ps.
+* New project scripts: ``make pin-check`` (the abstract against 1.1's pins),
+  ``make density`` (the band's placed density) and ``make mutant-proofs``
+  (equivalence proofs of the surviving mutants).
+
+Views and manifest
+~~~~~~~~~~~~~~~~~~
+
+``make handoff`` builds the same 26 files as in release 1.1, with
+``MANIFEST.txt``. Both levels' files are new: the partition's layout changed
+with the error table's fix (its outline and abstract size are 1.1's), and
+the top's timing models, netlists and GDS come from the new layout, while
+its abstract is byte-equal to release 1.1's. In run release-1.2 the
+manifest names commit 22d7e6a, records the partition's GDS as judged
+SIGNOFF PASS and the top's as judged SIGNOFF OPEN, and gives the top's
+merged GDS the sha256
+``8d0291e3afc0b731ff005f947ebc3879e6d0bc31953ea666688a9fe1a7c2db83``. The
+hand-off holds about 1.0 GB.
+
+What is closed
+~~~~~~~~~~~~~~
+
+* The partition signs off: SIGNOFF PASS, setup +30.0 ps at SS, hold
+  +9.3 ps at FF, 28.3 mW on the workload and a die of 10,048 um2 against the
+  goal of 10,300 um2.
+* The top meets every check of the sign-off command but the drop analysis,
+  the lock and record checks included: setup +32.9 ps at SS (a scan lockup
+  latch into a partition's scan input, every flip-flop path no less), hold
+  +10.7 ps at FF, port skew 21.4 ps against 47.15 ps, clock slew 55.1 ps
+  against 60 ps, clean DRC and LVS, equivalence, the bench, coverage (lines
+  98.8%, branches 96.7%, against 98.0% and 95.2% in 1.1), faults and
+  mutants (30 of 30 and 20 of 20), a die of 120,065 um2 against 122,000 um2.
+* The project's own checks pass: four-state simulation of the RTL and the
+  routed netlists, flat timing of the top with its partitions in both modes
+  at SS and FF (setup +32.1 ps, hold +9.3 ps, the transmit ports +239.3 ps),
+  the port registers within 19.0 ps (SS) and 19.0 ps (FF) of their mean
+  against 30 ps, scan shift through all eight chains of the top and four of
+  the partition, the floorplan with the lane order, the pins of release
+  1.1, the drop with the partitions' current spread along their pins
+  (1.39% and 1.26%), the memory check and the SLVT share.
+* Every lane leaves its transmit pin 222 cycles after its receive pin, with
+  no spread across the eight lanes, and takes a codeword every 49.51
+  cycles.
+
+What stays open, and why
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The top's verdict is SIGNOFF OPEN on the same ``tool:`` row as in 1.1:
+  the command's drop analysis draws each partition's current at the middle
+  of each of its M6 supply pins and reads 3.54% (VDD) and 2.75% (VSS) at
+  points inside the partitions. The project's spread analysis reads 1.39%
+  and 1.26%, and with the partition's own 0.31% and 0.26% the two levels
+  come to 1.70% and 1.52% against 2.5% a rail.
+* Replacements for audio packets that never reached the link still allow
+  only one ahead of a packet's own, and a window that reaches past the end
+  of the line keeps the old OSD behaviour (Kankan-FRL design plan, Audio
+  replacement and OSD data).
+* Four partition mutants survive the draws (28 of 30 and 18 of 20), and no
+  equivalence proof of them ended. Only the lanes' code-violation counters
+  are driven to saturation at the top level. A lane's stale decisions can
+  back up under full input, found by reasoning and not tested. The band
+  keeps 1,214 global-route edges over the router's reserve, all with free
+  tracks (README, and integration notes, Open items and known weaknesses).
+* Every figure that passes through an SRAM rests on its typical-only timing
+  view and its 3 mW of power, and is an estimate.
+
 1.1
 ---
 

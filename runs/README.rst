@@ -576,3 +576,14 @@ flat timing (limit 30 ps).
      - 0
      - 16,048
      - band_closure.rst, signoff.csv
+   * - release-1.2
+     - both
+     - fresh clone of commit 22d7e6a beside the working checkout, ``make signoff`` without ``--record``, then ``make handoff``
+     - GDS, whole sign-off of both levels with lock and record judged (partition SIGNOFF PASS, top SIGNOFF OPEN on the drop row), own checks 15 of 15, hand-off
+     - +30.0 / +32.9 (a lockup latch)
+     - 0
+     - +9.3 / +10.7
+     - none
+     - 0
+     - 4,494 / 16,048
+     - release-1.2.rst, signoff.csv
