@@ -11,6 +11,14 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 THREADS ?= $(shell n=$$(nproc); echo $$(( n < 8 ? n : 8 )))
 BUILD := build
 LEVELS := frl_lane kankan_frl
+
+# The release that make signoff and make handoff judge and hand over: release
+# 1.3, the lane partition's ECO on release 1.2's routed layout (eco/eco.mk).
+# Its sign-off runs are linked by level name in SIGNOFF_RUNS, which the own
+# checks read.
+SIGNOFF_RUNS := $(BUILD)/signoff-1.3
+RELEASE_LANE := $(BUILD)/eco/frl_lane/eco
+RELEASE_TOP := $(BUILD)/kankan_frl/eco
 STAGES := floorplan pdn place cts route finish eco
 
 # Design file, black boxes and resets of each level
@@ -43,7 +51,8 @@ $(BUILD)/memory_list.txt: $(BUILD)/memory_list.stamp
 
 # Check every netlist and layout built so far for the withdrawn shape
 memory-check:
-	python3 scripts/memory_list.py check $(or $(wildcard $(BUILD)/*/synth.v $(BUILD)/*/place.def $(BUILD)/*/route.def $(BUILD)/*/finish.def $(BUILD)/*/eco.def),$(BUILD)/frl_lane/synth.v)
+	python3 scripts/memory_list.py check $(or $(wildcard $(BUILD)/*/synth.v $(BUILD)/*/place.def $(BUILD)/*/route.def $(BUILD)/*/finish.def $(BUILD)/*/eco.def \
+		$(BUILD)/eco/*/synth.v $(BUILD)/eco/*/eco.def),$(BUILD)/frl_lane/synth.v)
 
 # Prove that the check fails on a netlist with the withdrawn shape
 memory-check-selftest:
@@ -55,7 +64,7 @@ memory-check-selftest:
 
 # Hold every netlist built so far to the SLVT share of the specification
 vt-check:
-	python3 scripts/vt_share.py $(wildcard $(BUILD)/*/synth.v $(BUILD)/*/place.v $(BUILD)/*/finish.v $(BUILD)/*/eco.v)
+	python3 scripts/vt_share.py $(wildcard $(BUILD)/*/synth.v $(BUILD)/*/place.v $(BUILD)/*/finish.v $(BUILD)/*/eco.v $(BUILD)/eco/*/synth.v $(BUILD)/eco/*/eco.v)
 
 # Prove that the share check fails on a netlist of mostly SLVT cells
 vt-check-selftest:
@@ -205,17 +214,24 @@ early: early-frl_lane early-kankan_frl
 power-sources: $(BUILD)/kankan_frl/pdn.odb
 	python3 scripts/power_sources.py $(BUILD)/kankan_frl/pdn.def signoff/kankan_frl.power.toml
 
-# Whole sign-off, partition first; SIGNOFF_FLAGS passes options such as
+# Whole sign-off of release 1.2, partition first; SIGNOFF_FLAGS passes options such as
 # --record (write the figures to runs/signoff.csv) or -j (cores)
 SIGNOFF_FLAGS ?=
 signoff-frl_lane: $(BUILD)/frl_lane/finish.odb
 	signoff run signoff/frl_lane.toml $(SIGNOFF_FLAGS)
 signoff-kankan_frl: $(BUILD)/kankan_frl/$(FINAL_kankan_frl).odb power-sources
 	signoff run signoff/kankan_frl.toml $(SIGNOFF_FLAGS)
-signoff:
+signoff-1.2:
 	status=0; \
 	$(MAKE) --no-print-directory signoff-frl_lane || status=1; \
 	$(MAKE) --no-print-directory signoff-kankan_frl || status=1; \
+	exit $$status
+
+# Whole sign-off of release 1.3, which rebuilds release 1.2's layouts and runs the ECO first
+signoff:
+	status=0; \
+	$(MAKE) --no-print-directory signoff-frl_lane-1.3 || status=1; \
+	$(MAKE) --no-print-directory signoff-kankan_frl-1.3 || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 
@@ -264,22 +280,22 @@ flat-timing-%:
 	@mkdir -p $(FLAT_TIMING)
 	@echo "flat_timing: $*, log in $(FLAT_TIMING)/$*.log"
 	LEVEL=$(call session_part,1,$*) MODE=$(call session_part,2,$*) CORNER=$(call session_part,3,$*) \
-	SIGNOFF_DIR=$(BUILD)/signoff REPORT_DIR=$(FLAT_TIMING)/$* THREADS=1 PLATFORM_DIR=$(PLATFORM_DIR) \
+	SIGNOFF_DIR=$(SIGNOFF_RUNS) REPORT_DIR=$(FLAT_TIMING)/$* THREADS=1 PLATFORM_DIR=$(PLATFORM_DIR) \
 		$(ROUTER) scripts/flat_timing.tcl > $(FLAT_TIMING)/$*.log 2>&1
 
 # Show that flat timing fails on a short clock, and on heavy wires in every partition copy
 FLAT_SELFTEST := $(FLAT_TIMING)/selftest
 flat-timing-selftest:
 	@mkdir -p $(FLAT_SELFTEST)
-	sed 's/^\*C_UNIT 1 PF/*C_UNIT 3 PF/' $(BUILD)/signoff/frl_lane/parasitics/SS.spef > $(FLAT_SELFTEST)/heavy.spef
+	sed 's/^\*C_UNIT 1 PF/*C_UNIT 3 PF/' $(SIGNOFF_RUNS)/frl_lane/parasitics/SS.spef > $(FLAT_SELFTEST)/heavy.spef
 	grep -q '^\*C_UNIT 3 PF' $(FLAT_SELFTEST)/heavy.spef
-	-LEVEL=frl_lane MODE=func CORNER=SS SDC=tests/cases/timing_bad/frl_lane.func.sdc SIGNOFF_DIR=$(BUILD)/signoff \
+	-LEVEL=frl_lane MODE=func CORNER=SS SDC=tests/cases/timing_bad/frl_lane.func.sdc SIGNOFF_DIR=$(SIGNOFF_RUNS) \
 	REPORT_DIR=$(FLAT_SELFTEST)/short_clock PLATFORM_DIR=$(PLATFORM_DIR) \
 		$(ROUTER) scripts/flat_timing.tcl > $(FLAT_SELFTEST)/short_clock.log 2>&1
-	-LEVEL=kankan_frl MODE=func CORNER=SS PARTITION_SPEF=$(FLAT_SELFTEST)/heavy.spef SIGNOFF_DIR=$(BUILD)/signoff \
+	-LEVEL=kankan_frl MODE=func CORNER=SS PARTITION_SPEF=$(FLAT_SELFTEST)/heavy.spef SIGNOFF_DIR=$(SIGNOFF_RUNS) \
 	REPORT_DIR=$(FLAT_SELFTEST)/heavy_wires PLATFORM_DIR=$(PLATFORM_DIR) \
 		$(ROUTER) scripts/flat_timing.tcl > $(FLAT_SELFTEST)/heavy_wires.log 2>&1
-	-ARRIVAL_LIMIT=1 LEVEL=frl_lane MODE=func CORNER=SS SIGNOFF_DIR=$(BUILD)/signoff \
+	-ARRIVAL_LIMIT=1 LEVEL=frl_lane MODE=func CORNER=SS SIGNOFF_DIR=$(SIGNOFF_RUNS) \
 	REPORT_DIR=$(FLAT_SELFTEST)/tight_arrival PLATFORM_DIR=$(PLATFORM_DIR) \
 		$(ROUTER) scripts/flat_timing.tcl > $(FLAT_SELFTEST)/tight_arrival.log 2>&1
 	@status=0; \
@@ -296,14 +312,14 @@ flat-timing-selftest:
 # Shift patterns through every scan chain of both routed levels, after the self-test
 scan-shift:
 	python3 scripts/scan_shift.py --self-test --build $(BUILD)/scan/selftest
-	python3 scripts/scan_shift.py frl_lane --netlist $(BUILD)/signoff/frl_lane/layout/final.v --build $(BUILD)/scan/frl_lane
-	python3 scripts/scan_shift.py kankan_frl --netlist $(BUILD)/signoff/kankan_frl/layout/final.v \
-		--partition-netlist $(BUILD)/signoff/frl_lane/layout/final.v --build $(BUILD)/scan/kankan_frl
+	python3 scripts/scan_shift.py frl_lane --netlist $(SIGNOFF_RUNS)/frl_lane/layout/final.v --build $(BUILD)/scan/frl_lane
+	python3 scripts/scan_shift.py kankan_frl --netlist $(SIGNOFF_RUNS)/kankan_frl/layout/final.v \
+		--partition-netlist $(SIGNOFF_RUNS)/frl_lane/layout/final.v --build $(BUILD)/scan/kankan_frl
 
 # Static drop of the top with the partitions' current spread along their supply pins, beside the lumped figure
 .PHONY: ir-spread ir-spread-selftest
-IR_SPREAD_ARGS = --def $(BUILD)/kankan_frl/$(FINAL_kankan_frl).def --block-lef $(BUILD)/frl_lane/frl_lane.lef \
-	--power $(BUILD)/signoff/kankan_frl/power/instances.tsv --partition-report $(BUILD)/signoff/frl_lane/report.json
+IR_SPREAD_ARGS = --def $(RELEASE_TOP).def --block-lef $(BUILD)/frl_lane/frl_lane.lef \
+	--power $(SIGNOFF_RUNS)/kankan_frl/power/instances.tsv --partition-report $(SIGNOFF_RUNS)/frl_lane/report.json
 ir-spread:
 	PLATFORM_DIR=$(PLATFORM_DIR) python3 scripts/ir_spread.py $(IR_SPREAD_ARGS) --build $(BUILD)/ir_spread
 
@@ -314,9 +330,9 @@ ir-spread-selftest:
 # Four-state run after reset, its bad case first, then on the routed netlists
 four-state:
 	python3 scripts/four_state.py --self-test --simulator "$(FOUR_STATE)" --build $(BUILD)/four_state
-four-state-netlist: $(BUILD)/frl_lane/$(FINAL_frl_lane).odb $(BUILD)/kankan_frl/$(FINAL_kankan_frl).odb
+four-state-netlist: $(RELEASE_LANE).odb $(RELEASE_TOP).odb
 	python3 scripts/four_state.py --netlist --simulator "$(FOUR_STATE)" --build $(BUILD)/four_state \
-		--top-netlist $(BUILD)/kankan_frl/$(FINAL_kankan_frl).v --partition-netlist $(BUILD)/frl_lane/$(FINAL_frl_lane).v
+		--top-netlist $(RELEASE_TOP).v --partition-netlist $(RELEASE_LANE).v
 
 # Landing checks, each run even after another fails; the bench runs beside the flow
 CI_CHECKS := ci-place ci-equiv ci-early ci-floorplan ci-netlists ci-four-state
@@ -336,10 +352,12 @@ ci:
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-ci-bench:
+ci-bench: eco-source
 	status=0; \
 	signoff run signoff/frl_lane.toml --only lock,design,bench,mutants -j 4 || status=1; \
 	signoff run signoff/kankan_frl.toml --only lock,design,bench,mutants -j 6 || status=1; \
+	signoff run signoff/frl_lane-1.3.toml --only lock,design,bench -j 4 || status=1; \
+	signoff run signoff/kankan_frl-1.3.toml --only lock,design,bench -j 6 || status=1; \
 	exit $$status
 ci-place: check-place-frl_lane
 ci-equiv: equiv-frl_lane
@@ -359,7 +377,7 @@ HANDOFF_FILES := $(VIEWS) \
 	$(foreach level,$(LEVELS),$(level).gds $(level).v $(level).pg.v $(level).func.sdc $(level).shift.sdc \
 		$(foreach corner,$(VIEW_CORNERS),$(level)_$(corner).spef)) \
 	integration.rst rebank.rst
-.PHONY: handoff handoff-views views
+.PHONY: handoff-1.2 handoff-views views
 
 # The partition's abstract and timing models come from its finish stage, which the top is built on
 $(BUILD)/frl_lane/frl_lane.lef $(foreach corner,$(VIEW_CORNERS),$(BUILD)/frl_lane/frl_lane_$(corner).lib): $(BUILD)/frl_lane/$(FINAL_frl_lane).odb
@@ -434,28 +452,31 @@ $(HANDOFF)/%.rst: doc/%.rst
 	@mkdir -p $(@D)
 	cp $< $@
 
-# Whole hand-off, with a manifest of every file
-handoff: $(addprefix $(HANDOFF)/,$(HANDOFF_FILES))
+# Whole hand-off of release 1.2, with a manifest of every file
+handoff-1.2: $(addprefix $(HANDOFF)/,$(HANDOFF_FILES))
 	@echo "handoff: $(words $(HANDOFF_FILES)) files in $(HANDOFF)"
 	python3 scripts/handoff_manifest.py --signoff $(BUILD)/signoff $(HANDOFF)/MANIFEST.txt $(addprefix $(HANDOFF)/,$(HANDOFF_FILES))
 
-# Pictures of both routed levels, the top's placement density, and its merged GDS with the partitions inside
+# Pictures of release 1.3: both routed levels, the top's placement density, and its merged GDS with the partitions inside
 IMAGES := doc/images
 .PHONY: pictures
-pictures: $(BUILD)/frl_lane/$(FINAL_frl_lane).odb $(BUILD)/kankan_frl/$(FINAL_kankan_frl).odb
-	QT_QPA_PLATFORM=offscreen DEF=$(BUILD)/frl_lane/$(FINAL_frl_lane).def IMAGE=$(IMAGES)/frl_lane_route.png PLATFORM_DIR=$(PLATFORM_DIR) \
+pictures: $(RELEASE_LANE).odb $(RELEASE_TOP).odb $(BUILD)/eco/kankan_frl/kankan_frl.gds
+	QT_QPA_PLATFORM=offscreen DEF=$(RELEASE_LANE).def IMAGE=$(IMAGES)/frl_lane_route.png PLATFORM_DIR=$(PLATFORM_DIR) \
 		openroad -exit -no_init scripts/layout_picture.tcl
 	QT_QPA_PLATFORM=offscreen DEF=$(BUILD)/kankan_frl/$(FINAL_kankan_frl).def IMAGE=$(IMAGES)/kankan_frl_route.png PLATFORM_DIR=$(PLATFORM_DIR) \
 	BLOCK_LEF=$(BUILD)/frl_lane/frl_lane.lef openroad -exit -no_init scripts/layout_picture.tcl
 	QT_QPA_PLATFORM=offscreen DEF=$(BUILD)/kankan_frl/place.def IMAGE=$(IMAGES)/kankan_frl_place.png PLATFORM_DIR=$(PLATFORM_DIR) \
 	BLOCK_LEF=$(BUILD)/frl_lane/frl_lane.lef DENSITY=1 openroad -exit -no_init scripts/layout_picture.tcl
-	QT_QPA_PLATFORM=offscreen klayout -zz -rd gds=$(BUILD)/kankan_frl/kankan_frl.gds -rd image=$(IMAGES)/kankan_frl_gds.png \
+	QT_QPA_PLATFORM=offscreen klayout -zz -rd gds=$(BUILD)/eco/kankan_frl/kankan_frl.gds -rd image=$(IMAGES)/kankan_frl_gds.png \
 		-rd width=1400 -r scripts/gds_picture.py
 
 versions:
 	@$(TOOL_VERSIONS)
 
 clean:
-	rm -rf $(BUILD)/frl_lane $(BUILD)/kankan_frl $(BUILD)/memory_list.*
+	rm -rf $(BUILD)/frl_lane $(BUILD)/kankan_frl $(BUILD)/eco $(BUILD)/memory_list.*
 
 FORCE:
+
+# Release 1.3
+include eco/eco.mk
