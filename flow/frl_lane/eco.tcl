@@ -447,7 +447,16 @@ proc repair_round {stage} {
   set ::touched [dict create]
   hold_standing 1
   repair_timing -setup -setup_margin $::eco_setup_margin
-  repair_timing -hold -hold_margin $::eco_hold_margin
+  # Hold is repaired only where it reads under the margin. With every
+  # endpoint above it, the repair still pads endpoints that it judges narrow,
+  # untouched ones too: in the first trial it put a buffer behind scan_in[0],
+  # which cost the top 29 ps of setup on the scan path into the partition.
+  set hold_worst [sta::worst_slack -min -corner fast]
+  if {$hold_worst < $::eco_hold_margin} {
+    repair_timing -hold -hold_margin $::eco_hold_margin
+  } else {
+    puts [format "eco: %s hold WNS %.1f ps holds the %.1f ps margin, no hold repair" $stage $hold_worst $::eco_hold_margin]
+  }
   hold_standing 0
   legalize_new
   route_changes $stage
