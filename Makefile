@@ -237,7 +237,7 @@ signoff:
 
 # The project's own sign-off checks, each run even after another fails, with a log each in build/own
 OWN_CHECKS := four-state four-state-netlist flat-timing-selftest flat-timing port-register-skew scan-shift \
-	floorplan-check pin-check memory-check-selftest memory-check vt-check-selftest vt-check ir-spread-selftest ir-spread
+	floorplan-check pin-check top-unchanged memory-check-selftest memory-check vt-check-selftest vt-check ir-spread-selftest ir-spread
 OWN := $(BUILD)/own
 .PHONY: own-checks $(OWN_CHECKS)
 own-checks:

@@ -169,3 +169,11 @@ eco-cases-1.2:
 		grep -E 'ERROR|another|BENCH FAIL' $(ECO_CASES_12)/lane_tb.log | head -4 | sed 's/^/  /'; \
 	fi; \
 	exit $$status
+
+# The top's layout of release 1.3 against release 1.2's, after the bad case
+# The command's frozen check stops on a start equal to the final layout, so
+# this stands in for it at the top (signoff/pending).
+.PHONY: top-unchanged
+top-unchanged: $(ECO_TOP)/eco.def
+	python3 scripts/layout_unchanged.py --self-test $(BUILD)/kankan_frl/$(FINAL_kankan_frl).def
+	python3 scripts/layout_unchanged.py $(BUILD)/kankan_frl/$(FINAL_kankan_frl).def $(ECO_TOP)/eco.def
