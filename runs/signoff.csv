@@ -14,6 +14,21 @@ frl_lane,setup_slack_ns,0.030024
 frl_lane,synth_cells,27589
 frl_lane,timed_endpoints,16800
 frl_lane,wire_length_um,170014
+frl_lane-1.3,bench_codeword_cycles,49.51
+frl_lane-1.3,bench_latency_cycles,222
+frl_lane-1.3,bench_latency_spread_cycles,0
+frl_lane-1.3,cell_area_um2,4519.58
+frl_lane-1.3,core_area_um2,9129.53
+frl_lane-1.3,die_area_um2,10048.4
+frl_lane-1.3,excepted_endpoints,0
+frl_lane-1.3,exceptions,2
+frl_lane-1.3,hold_slack_ns,0.009872
+frl_lane-1.3,period_ns,0.943
+frl_lane-1.3,power_mw,28.3219
+frl_lane-1.3,setup_slack_ns,0.032205
+frl_lane-1.3,synth_cells,27523
+frl_lane-1.3,timed_endpoints,16832
+frl_lane-1.3,wire_length_um,172343
 kankan_frl,bench_codeword_cycles,49.51
 kankan_frl,bench_latency_cycles,222
 kankan_frl,bench_latency_spread_cycles,0
@@ -30,3 +45,19 @@ kankan_frl,setup_slack_ns,0.03288
 kankan_frl,synth_cells,68528
 kankan_frl,timed_endpoints,82854
 kankan_frl,wire_length_um,991198
+kankan_frl-1.3,bench_codeword_cycles,49.51
+kankan_frl-1.3,bench_latency_cycles,222
+kankan_frl-1.3,bench_latency_spread_cycles,0
+kankan_frl-1.3,cell_area_um2,16048.4
+kankan_frl-1.3,core_area_um2,117087
+kankan_frl-1.3,die_area_um2,120065
+kankan_frl-1.3,excepted_endpoints,40938
+kankan_frl-1.3,exceptions,14
+kankan_frl-1.3,hold_slack_ns,0.010657
+kankan_frl-1.3,max_delays_ns,10.943
+kankan_frl-1.3,period_ns,0.943
+kankan_frl-1.3,power_mw,267.144
+kankan_frl-1.3,setup_slack_ns,0.032546
+kankan_frl-1.3,synth_cells,68528
+kankan_frl-1.3,timed_endpoints,82854
+kankan_frl-1.3,wire_length_um,991198
