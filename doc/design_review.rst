@@ -285,6 +285,28 @@ Findings after RTL freeze
        sign-off times its reference register. Every budget now agrees
        with sign-off within 1.3 ps on release 1.1's layout.
      - ``make flat-timing`` and its self-test on release 1.1's layout
+   * - 8
+     - Release 1.3. A lane dropped stale splice decisions only while its
+       characters passed read B, at most two a cycle, so after a receive
+       stop the decisions of the characters held in the deskew FIFOs came
+       late, and while the lane then received two characters a cycle every
+       character found a stale decision ahead of its own. ``receive_stop``
+       (a 110-cycle stop of the main link with six characters held in each
+       of lanes 0 to 2) read 155 mismatching characters on release 1.2; the
+       regenerated ``splice_decisions`` read 43, with 66 decisions lost on
+       lane 0 against 9 expected; the lane bench's held-back decisions case
+       read 390 characters that left with another character's decision.
+     - high
+     - The splice queue counts the decisions that it owes to characters
+       already gone and drops them ahead of the head's own, two a cycle
+       every cycle, so no backlog outlives the cycle after its decision
+       arrives, and a decision is never applied to another character's
+       slot (specification, Splice queue). Made as an ECO on release 1.2's
+       routed partition; the RTL and test changes are the patches in
+       ``eco/``.
+     - ``receive_stop``, ``splice_decisions`` and the lane bench's
+       held-back and full-queue segments, which fail on release 1.2's RTL
+       (``make eco-cases-1.2``); run lane-16 (``runs/eco_1.3.rst``)
 
 Release 1.2 also adds four top-level cases that found no fault, on release
 1.1's RTL or on 1.2's: ``counter_saturation`` (the eight lanes'
@@ -304,3 +326,6 @@ main link 66 decisions). A backlog of eight or more could reach a later
 character with the same tag. The processor can also keep both replacement
 slots holding replacements for two coming packets with stale ones behind
 them at the PHY's peak rate, which no case drives.
+
+Release 1.3 fixes the first of the two and tests it (finding 8); the second
+stays untested.

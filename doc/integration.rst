@@ -24,7 +24,11 @@ lane 2r+1 the lower half. Release 1.0 had the transmit lanes of each row
 swapped on the east edge, so if you placed that release, the transmit pins
 move (``doc/release_notes.rst``). Release 1.2 keeps every pin and the outline
 of release 1.1's abstract, which the project's ``make pin-check`` holds, so no
-pin moved.
+pin moved. Release 1.3 changes only the inside of the lane partition, by an
+ECO on release 1.2's routed partition: nothing at the pins changes, both
+abstracts are release 1.2's, and the top's routed layout is release 1.2's
+wire for wire. Its views are renewed: the partition's layout and timing
+models, and the top's timing models, netlists, parasitics and merged GDS.
 
 =================================== ====== ===== ==========================================
 Pins                                Edge   Layer Order
@@ -43,9 +47,11 @@ pin coordinates are in the top's abstract, ``kankan_frl.lef``.
 Views
 -----
 
-``make handoff`` collects the views of both final layouts in
-``build/handoff`` (``HANDOFF`` names another folder). It reads the sign-off
-run of each level and never starts one, so you run ``make signoff`` first.
+``make handoff`` collects the views of release 1.3 in ``build/handoff-1.3``,
+and ``make handoff-1.2`` those of release 1.2 in ``build/handoff``
+(``HANDOFF`` names another folder). Each reads the sign-off run of each
+level of its release and never starts one, so you run ``make signoff``
+(release 1.3) or ``make signoff-1.2`` first.
 The manifest refuses a GDS that the level's last sign-off run did not judge,
 because the netlists and parasitics come from that run.
 
@@ -70,9 +76,11 @@ View                                        Contents
                                             that built them and each level's sign-off verdict
 =========================================== =================================================
 
-The abstracts and timing models are also committed in ``views/``. ``make
-views`` rebuilds them and copies them there, and each level's sign-off run
-compares the committed files with the ones just built. The first line of
+The abstracts and timing models are also committed: release 1.2's in
+``views/`` and release 1.3's in ``views/release-1.3``. ``make views`` and
+``make views-1.3`` rebuild them and copy them there, and each level's sign-off
+run compares the committed files of its own release with the ones just
+built. The first line of
 each names the make target and the script that wrote it.
 
 The partition's abstract and timing models are the ones its finish stage
@@ -304,10 +312,12 @@ OSD window past the line's end    with ``win_x1`` beyond the line's last pixel, 
 counter saturation                only the lanes' code-violation counters are driven  top bench
                                   to saturation; the other 61 need 65,000 to 3.2
                                   million cycles through the pins
-stale splice decisions            a lane drops at most two stale decisions a cycle,   none
-                                  so a backlog of three or more does not clear while
-                                  the lane receives two characters every cycle
-                                  (found by reasoning, not tested)
+decisions lost at a full queue    outside the top's contract only: after nine or more none
+                                  decisions in a row are lost at a full splice
+                                  queue, the next one's tag reads as behind the
+                                  character's, so it is owed and dropped and later
+                                  characters lose their own decisions (seen in a
+                                  trial of the lane bench, not among its cases)
 partition mutants                 four survivors over the partition's draws (28 of    lane-15
                                   30 and 18 of 20 caught); no proof by the machine's
                                   equivalence tool ended (``make mutant-proofs``)

@@ -73,8 +73,8 @@ Port                        Dir   Width Meaning
 ``sts_cw_uncorr``           out   1     one cycle as read B passes the first character
                                         of an uncorrectable codeword
 ``sts_cw_late``             out   1     one cycle as read A reaches a late codeword
-``sts_decision_stale``      out   2     stale decisions dropped this cycle, as a count of
-                                        ones (01 one, 11 two)
+``sts_decision_stale``      out   2     late (owed) decisions dropped this cycle, as a
+                                        count of ones (01 one, 11 two)
 ``sts_decision_missing``    out   2     one cycle per slot, a data character with no
                                         matching decision
 ``scan_en``                 in    1     scan shift enable and clock gate test enable
@@ -147,7 +147,9 @@ Address                      Counter
 ============================ =================================================
 
 The stale decision counter adds the ones of ``sts_decision_stale``, so it
-counts every dropped decision. ``osd_late`` and ``copy_lost`` take at most one
+counts every dropped decision. Under the top's contract it ends equal to the
+missing decision counter, because each character that misses its decision
+is later matched by the drop of that decision. ``osd_late`` and ``copy_lost`` take at most one
 event a link in a cycle.
 
 Requests that meet
@@ -174,10 +176,19 @@ or accepts either outcome.
        later. The four head entries are held in registers and compared with
        the next cycle's tags ahead of time.
    * - Splice queue
-     - both slots of a cycle finding stale decisions
-     - At most two stale decisions are dropped in a cycle, shared by the two
-       slots in slot order. A decision that is still stale waits for the
-       next cycle's drops.
+     - late decisions at the head and the cycle's characters
+     - Up to two owed decisions are dropped first, in every cycle, whether or
+       not characters arrive. The characters then take the following entries
+       in slot order, and only when no owed decision is left ahead of them.
+       The top returns at most two decisions a cycle, so a late decision is
+       dropped in the cycle after it reaches ``spl_*`` and never delays a
+       decision that is in time.
+   * - Splice queue
+     - a late decision and a later character with the same tag
+     - They never meet. A late decision is dropped by the owed count, not by
+       its tag, so it is never applied to another character's slot however
+       late it comes. The owed count is held at 63. From the top's pins a
+       lane is owed at most 6 decisions (case ``receive_stop``).
    * - Error table
      - a new codeword's allocation and the entry's previous codeword
      - In normal operation they never meet. A codeword id is used again

@@ -256,12 +256,45 @@ lost. A decision on ``spl_*`` in cycle t can be used by read B in cycle t+1,
 so a decision is in time when it is on ``spl_*`` no later than
 ``SPLICE_DEADLINE`` cycles after its character was on ``dec_*``.
 
-When read B reaches the data characters of a cycle, it takes them in slot
-order. For each one, queued decisions at the head whose tag is 1 to 7 behind
-the character's tag (modulo 16) are dropped as stale, at most two in a cycle
-shared by both slots. Then, if the head's tag equals the character's tag, the
-decision is used and popped. Otherwise nothing is spliced into that character
-and ``sts_decision_missing`` pulses for its slot.
+The lane counts the decisions that it is owed: one for every data character
+that read B passed without its decision. Because the top returns decisions in
+character order, the owed decisions are always the next ones to reach the head
+of the queue. In every cycle, with or without characters, read B first drops
+owed decisions from the head, at most two, and then takes the cycle's data
+characters in slot order. A character uses the decision at the head when
+nothing more is owed and the decision's tag equals the character's tag, and
+the decision is popped. Otherwise nothing is spliced into the character,
+``sts_decision_missing`` pulses for its slot, and its decision is owed. The
+exception is a head decision whose tag is neither equal to the character's
+nor 1 to 7 behind it (modulo 16). Such a decision belongs to a later character,
+so the character's own decision was lost to a full queue and nothing is owed
+for it.
+
+==================================== ==========================================
+Property                             Value
+==================================== ==========================================
+drain rate                           two owed decisions a cycle, in every cycle
+worst backlog                        none past the cycle after a late decision
+                                     arrives, because the top returns at most
+                                     two decisions a cycle
+owed count                           held at 63, never reached from the top's
+                                     pins
+``sts_decision_stale``               owed decisions dropped in the cycle, as a
+                                     count of ones
+``sts_decision_missing``             data characters without a decision, one
+                                     bit per slot
+==================================== ==========================================
+
+A decision is never applied to another character's slot. Read B uses a
+decision only when no late decision is ahead of it and its tag equals the
+character's, and the owed count drops every late decision exactly, however
+late it comes, so a late decision can never meet a later character with the
+same tag. Under the top's contract every pulse of ``sts_decision_missing`` is
+matched by one pulse of ``sts_decision_stale`` once the late decision arrives.
+Release 1.2 dropped only decisions whose tags were 1 to 7 behind a character
+that was passing read B, so a backlog of three or more did not clear at two
+characters a cycle, and a decision 8 or more characters late waited at the
+head for the next character with its tag.
 
 A decision is applied only to payload characters of framed, correctable codewords
 that are not late. Parity characters, characters of uncorrectable or late

@@ -1,6 +1,68 @@
 Kankan-FRL release notes
 ========================
 
+1.3
+---
+
+Release 1.3 is release 1.2 (commit 22d7e6a, recorded at fd2eff3, with
+``rtl/`` locked at adc960d) with one fix inside the lane partition, made as an
+ECO on release 1.2's routed partition. Its commits are f2f10fb (the port
+budget record), 95001db (the fix and its cases as patches in ``eco/``),
+81cc590 (the ECO scripts), 1f64952 (make targets and sign-off
+configurations), ad0cf59 (hold repair only under the margin), 34c46d3 (the
+top's layout check) and 5091974 (the sign-off record), with the records
+after them; run release-1.3 (``runs/release-1.3.rst``) built and signed it off
+from a fresh clone. Nothing at the pins changes: both abstracts are release
+1.2's, and the top's routed layout is release 1.2's wire for wire.
+
+What changed, and why
+~~~~~~~~~~~~~~~~~~~~~
+
+* The splice queue counts the decisions that it owes to characters already
+  gone and drops them from the head, two a cycle in every cycle, so no
+  backlog outlives the cycle after its decision arrives, and a decision is
+  never applied to another character's slot (Kankan-FRL design plan, Splice
+  queue). Release 1.2 dropped stale decisions only while characters passed,
+  at most two a cycle, so after a receive stop every character could miss
+  its decision while the lane received two characters a cycle.
+  ``receive_stop`` (155 mismatching characters), the regenerated
+  ``splice_decisions`` (43) and the lane bench's held-back decisions (390
+  characters with another character's decision) fail on release 1.2
+  (``make eco-cases-1.2``) and pass on 1.3. ``sts_decision_stale`` now counts
+  the owed decisions dropped in the cycle (interface document).
+* The fix is an ECO: the RTL, model and test changes are patches in
+  ``eco/``, the script ``flow/frl_lane/eco.tcl`` works on release 1.2's
+  routed partition (1,932 cells added, 1,623 removed, none moved, 4,765 nets
+  routed again), and the configurations ``signoff/*-1.3.toml`` sign it off
+  with a ``[frozen]`` table each (``runs/eco_1.3.rst``).
+* The README's size row states the planned size and the ceiling, and gains
+  rows for the receive and sideband port budgets; ``runs/port_budgets.rst``
+  names the cause of the transmit figures from release 1.1 to 1.2.
+
+Figures
+~~~~~~~
+
+The partition: SIGNOFF PASS, setup +32.2 ps at SS (1.2: +30.0), hold
++9.9 ps at FF (+9.3), 28.3 mW, coverage 99.8% and 98.5% (99.6%, 97.9%),
+mutants 28 of 30 and 18 of 20 as before. The top: SIGNOFF OPEN on two
+``tool:`` rows, ``frozen`` (the command compares nothing when the final
+layout equals its start; the project's ``make top-unchanged`` stands in and
+reads the layouts equal) and ``ir`` (as in release 1.2), setup +32.5 ps
+(+32.9), hold +10.7 ps (+10.7), coverage 98.9% and 96.9% (98.8%, 96.7%),
+mutants 30 of 30 and 20 of 20. Latency 222 cycles on every lane and 49.51
+cycles a codeword.
+
+Views and manifest
+~~~~~~~~~~~~~~~~~~
+
+``make handoff`` builds release 1.3's 26 files in ``build/handoff-1.3``
+with ``MANIFEST.txt``; ``make handoff-1.2`` builds release 1.2's in
+``build/handoff``. The partition's GDS, timing models, netlists and
+parasitics and the top's timing models, netlists, parasitics and merged GDS
+are new; both abstracts equal release 1.2's. Release 1.3's abstracts and
+timing models are committed in ``views/release-1.3``, release 1.2's stay in
+``views/``.
+
 1.2
 ---
 

@@ -587,3 +587,36 @@ flat timing (limit 30 ps).
      - 0
      - 4,494 / 16,048
      - release-1.2.rst, signoff.csv
+   * - lane-16
+     - frl_lane
+     - commit ad0cf59, the splice queue's ECO on lane-15's routed partition (release 1.3), hold repaired only under its margin
+     - GDS, whole sign-off of ``frl_lane-1.3`` with ``--record``, SIGNOFF PASS, ``frozen`` passed; 1,932 cells added, 1,623 removed, 0 moved, 4,765 nets rerouted. A first trial with hold padding everywhere (2,268 added) left the top's scan input path at +3.4 ps and is not kept
+     - +32.2
+     - 0
+     - +9.9
+     - none
+     - 0
+     - 4,520
+     - eco_1.3.rst, signoff.csv
+   * - top-27
+     - kankan_frl
+     - commit 34c46d3, top-26's routed layout unchanged around lane-16's partition
+     - merged GDS, whole sign-off of ``kankan_frl-1.3`` with ``--record``, SIGNOFF OPEN on the ``tool:`` rows ``frozen`` and ``ir``; own checks 16 of 16 PASS (flat setup +32.0, hold +9.9; port skew 19.4 ps SS, 19.0 ps FF)
+     - +32.5 (a lockup latch; flat +32.0)
+     - 0
+     - +10.7 (flat +9.9)
+     - none (top-26's route)
+     - 0
+     - 16,048
+     - eco_1.3.rst, signoff.csv
+   * - release-1.3
+     - both
+     - fresh clone of commit 5091974 beside the working checkout, ``make signoff`` without ``--record`` (release 1.2 rebuilt, the ECO, both levels of 1.3), then ``make handoff``
+     - GDS, whole sign-off of both levels with lock and record judged (partition SIGNOFF PASS, top SIGNOFF OPEN on ``frozen`` and ``ir``), own checks, hand-off
+     - +32.2 / +32.5 (a lockup latch)
+     - 0
+     - +9.9 / +10.7
+     - none
+     - 0
+     - 4,520 / 16,048
+     - release-1.3.rst, signoff.csv
