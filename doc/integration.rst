@@ -277,9 +277,10 @@ estimates.
 Open items and known weaknesses
 -------------------------------
 
-The top is not signed off: its whole sign-off run (release-1.2) ends
-SIGNOFF OPEN on one item, which stands in the pending list of the sign-off
-configuration with its figure. The top's size is not among the open items: its
+The top is not signed off: its whole sign-off run of release 1.3 (top-27,
+release-1.3) ends SIGNOFF OPEN on two items, which stand in the pending list
+of the sign-off configuration with their figures (release 1.2's run ended
+open on the drop item alone). The top's size is not among the open items: its
 plan was corrected after its first synthesis (66,630 cells) to about 67,000
 cells of its own, and the sign-off configuration plans twice that,
 134,000, against the 68,528 cells (buffers and ties aside) of run top-26.
@@ -287,6 +288,10 @@ cells of its own, and the sign-off configuration plans twice that,
 ================================= =================================================== ===========
 Item                              Figure                                              Run
 ================================= =================================================== ===========
+frozen layout of the top, sign-  the top's layout is release 1.2's byte for byte,    top-27,
+off command (``tool:``)           and the command stops on a start equal to the       release-1.3
+                                  final layout without comparing; the project's
+                                  ``make top-unchanged`` reads every section equal
 static drop, sign-off command     3.54% on VDD and 2.75% on VSS against 2.0%, where   top-26,
 (``tool:``)                       the command draws each partition's current at the   release-1.2
                                   middle of its M6 supply pins. The project's spread
