@@ -288,7 +288,7 @@ cells of its own, and the sign-off configuration plans twice that,
 ================================= =================================================== ===========
 Item                              Figure                                              Run
 ================================= =================================================== ===========
-frozen layout of the top, sign-  the top's layout is release 1.2's byte for byte,    top-27,
+frozen layout of the top, sign-   the top's layout is release 1.2's byte for byte,    top-27,
 off command (``tool:``)           and the command stops on a start equal to the       release-1.3
                                   final layout without comparing; the project's
                                   ``make top-unchanged`` reads every section equal
