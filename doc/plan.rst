@@ -1188,6 +1188,109 @@ Routing layers                  settings and wires up to M6 (partition) or M7
 Withdrawn memory                no 256x64 instance
 =============================== ===============================================
 
+Spare cells
+~~~~~~~~~~~
+
+From release 1.4 both levels hold clusters of spare cells in their base
+layers, so that a later functional fix of up to a few hundred gates can be
+made in metal alone. The clusters were put into each level's routed release
+1.3 by a script (``flow/common/spare.tcl``), with every standing cell, the
+clock tree and the pins held.
+
+Each cluster has the same 14 cells, all from the library that the design
+already uses. The choice follows the cells of the fixes made since the RTL
+freeze (``runs/spare_mix.txt``, by ``scripts/spare_mix.py``), whose cones
+after resynthesis hold 13,679 cells: 3,705 inverters, 6,997 AND-OR and
+OR-AND cells of every kind, 337 NAND and NOR, 242 XOR and XNOR, 89 buffers
+and 52 added flip-flops.
+
+======================== ===== ==================================================
+Cell                     Count Use in a fix
+======================== ===== ==================================================
+``SDFHx1_ASAP7_75t_R``   2     a register; three of the five fixes added some
+                               (12, 32 and 8), and this is the design's own
+                               scan flop, so a spare can join a chain later
+``NAND2x1_ASAP7_75t_R``  2     with the NOR and the inverters, any function
+``NOR2x1_ASAP7_75t_R``   2     as above
+``INVx1_ASAP7_75t_R``    2     the most frequent cell of every fix, and the
+                               inversions that NAND and NOR need
+``AOI21x1_ASAP7_75t_R``  1     an AND-OR term, the most frequent kind of gate
+                               in the fixes, in one cell with an inverter
+``OAI21x1_ASAP7_75t_R``  1     the OR-AND term, as above
+``XOR2x1_ASAP7_75t_R``   1     parity, compares and counters
+``BUFx2_ASAP7_75t_R``    1     a net that a fix lengthens or loads
+``TIELOx1_ASAP7_75t_L``  1     ties the cluster's inputs, and gives a fix a 0
+``TIEHIx1_ASAP7_75t_L``  1     ties the cluster's inputs, and gives a fix a 1
+======================== ===== ==================================================
+
+A cluster takes 6.43 um of row, 1.74 um2.
+
+The partition has 40 clusters (560 cells) and the top 100 (1,400 cells),
+2.0% of each level's 27,525 and 68,536 synthesized cells. Counted as cells
+added by resynthesis, the fixes since the freeze were +3 (the sideband's
+ready and valid in reset), +235 (stale audio replacements), +171 (OSD words
+past the window), +257 (the error table's reuse) and +105 (release 1.3's
+splice queue). A fix made by hand from clusters that have no AND-OR cells
+takes about two spare cells for each such cell, so the largest partition fix
+needs about 510 spares and the largest top fix about 470. Both levels have
+that many, with two fifths of them in clusters beside the logic that the
+fixes changed. A change of the size of release 1.3's cones
+(1,874 gates copied) does not fit in metal and still needs new base layers.
+
+Every logic cell of the partition, and every logic cell of the top outside
+the channels between partitions, must lie within 30 um (Manhattan, from the
+cell's middle to the nearest point of the cluster's outline) of a cluster.
+``scripts/spare_plan.py`` places the clusters in three passes:
+
+#. clusters enough to reach every logic cell within 28 um of a cluster's
+   middle, each chosen where it reaches the most cells not yet reached;
+#. 40% of the clusters within 8 um of as many cells of the fix regions as
+   possible: the splice queue, splicer and error table in the partition, and
+   each link's parser, overlay, OSD match and audio replacement at the top;
+#. the rest, each beside the logic cell farthest from any cluster.
+
+A cluster's cells go on free sites, where only fill or decap cells stand,
+within 6 um and three rows of its middle, and clusters keep 4 um apart. No
+cluster goes into the channels between partitions, within 4.5 um across and
+1.5 um along of a gcell that the top's global route reported over its reserve
+(749 gcells, the band's hot spots below the sideband pins among them), or on
+a row whose placed density within 5 um of the cluster's middle is over 85%.
+
+============================================ ============= ==============
+Figure (run spare-1)                         ``frl_lane``  ``kankan_frl``
+============================================ ============= ==============
+clusters, reach / fix regions / spread       13 / 16 / 11  39 / 40 / 21
+spare cells, share of synthesized cells      560, 2.0%     1,400, 2.0%
+logic cells reached (channel cells exempt)   30,113        98,311 (3,195)
+largest distance to a cluster                15.4 um       24.9 um
+fill and decap cells removed                 712           1,766
+============================================ ============= ==============
+
+Each spare input is tied off on a net of its own cluster. The low net
+(``spare_<cluster>_lo``, from the TIELO cell) holds the flops' ``CLK``,
+``D``, ``SI`` and ``SE`` and the inverters' and buffer's inputs, 11 pins. The
+high net (``spare_<cluster>_hi``, from the TIEHI cell) holds the NAND, NOR,
+AOI, OAI and XOR inputs, 16 pins. Outputs are left open. The spare flops are
+in no scan chain and on no clock tree, so the spares add no clock load and
+never toggle. A spare is named ``spare_<cluster>_<role>``, with roles
+``dff0``, ``dff1``, ``nand0``, ``nand1``, ``nor0``, ``nor1``, ``inv0``,
+``inv1``, ``aoi``, ``oai``, ``xor``, ``buf``, ``tielo`` and ``tiehi``, and
+clusters ``c00`` to ``c39`` in the partition and ``c000`` to ``c099`` at the
+top, numbered by row from the south-west. ``make handoff`` writes the list of
+each level (``frl_lane_spares.csv``, ``kankan_frl_spares.csv``: instance,
+cell, x, y and cluster). ``make spare-check`` holds the final layouts to the
+30 um reach and to this tie-off, after its bad cases.
+
+Sign-off takes the tied clock pins as constants in timing (its ``clocks`` and
+``constrained`` checks pass), but its frozen comparison counts every added
+flop as a change of the clock tree (``clock_tree: 80 changes:
+spare_c00_dff0 (added)`` in the partition). The frozen tables therefore list
+the spare flops under ``except``. The same comparison leaves fill and decap
+cells out, and fails an ``except`` name that matches no change (``712
+frozen.except names that match no change``), so the fill and decaps that gave
+way are not listed there. They are counted in the table above and in the run
+record.
+
 Verification
 ------------
 
