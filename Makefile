@@ -13,12 +13,13 @@ BUILD := build
 LEVELS := frl_lane kankan_frl
 
 # The release that make signoff and make handoff judge and hand over: release
-# 1.3, the lane partition's ECO on release 1.2's routed layout (eco/eco.mk).
-# Its sign-off runs are linked by level name in SIGNOFF_RUNS, which the own
-# checks read.
-SIGNOFF_RUNS := $(BUILD)/signoff-1.3
-RELEASE_LANE := $(BUILD)/eco/frl_lane/eco
-RELEASE_TOP := $(BUILD)/kankan_frl/eco
+# 1.4, spare cell clusters on release 1.3's routed layouts (eco/spare.mk),
+# which is the lane partition's ECO on release 1.2's (eco/eco.mk). Its
+# sign-off runs are linked by level name in SIGNOFF_RUNS, which the own checks
+# read.
+SIGNOFF_RUNS := $(BUILD)/signoff-1.4
+RELEASE_LANE := $(BUILD)/spare/frl_lane/spare
+RELEASE_TOP := $(BUILD)/spare/kankan_frl/spare
 STAGES := floorplan pdn place cts route finish eco
 
 # Design file, black boxes and resets of each level
@@ -52,7 +53,7 @@ $(BUILD)/memory_list.txt: $(BUILD)/memory_list.stamp
 # Check every netlist and layout built so far for the withdrawn shape
 memory-check:
 	python3 scripts/memory_list.py check $(or $(wildcard $(BUILD)/*/synth.v $(BUILD)/*/place.def $(BUILD)/*/route.def $(BUILD)/*/finish.def $(BUILD)/*/eco.def \
-		$(BUILD)/eco/*/synth.v $(BUILD)/eco/*/eco.def),$(BUILD)/frl_lane/synth.v)
+		$(BUILD)/eco/*/synth.v $(BUILD)/eco/*/eco.def $(BUILD)/spare/*/spare.def),$(BUILD)/frl_lane/synth.v)
 
 # Prove that the check fails on a netlist with the withdrawn shape
 memory-check-selftest:
@@ -64,7 +65,8 @@ memory-check-selftest:
 
 # Hold every netlist built so far to the SLVT share of the specification
 vt-check:
-	python3 scripts/vt_share.py $(wildcard $(BUILD)/*/synth.v $(BUILD)/*/place.v $(BUILD)/*/finish.v $(BUILD)/*/eco.v $(BUILD)/eco/*/synth.v $(BUILD)/eco/*/eco.v)
+	python3 scripts/vt_share.py $(wildcard $(BUILD)/*/synth.v $(BUILD)/*/place.v $(BUILD)/*/finish.v $(BUILD)/*/eco.v $(BUILD)/eco/*/synth.v $(BUILD)/eco/*/eco.v \
+		$(BUILD)/spare/*/spare.v)
 
 # Prove that the share check fails on a netlist of mostly SLVT cells
 vt-check-selftest:
@@ -124,7 +126,7 @@ finish-$(1): $(BUILD)/$(1)/finish.odb
 
 $(BUILD)/$(1)/floorplan.stamp: FORCE $(BUILD)/$(1)/synth.v $(VIEWS_$(1))
 	$$(call stamp,$(BUILD)/$(1)/synth.v constraints/$(1).func.sdc constraints/$(1).shift.sdc \
-		$(filter-out flow/common/eco.tcl,$(wildcard flow/common/*.tcl flow/common/*.py)) $(wildcard flow/$(1)/setup.tcl) flow/$(1)/floorplan.tcl $$(ROUTER_INPUTS_$(1)),floorplan)
+		$(filter-out flow/common/eco.tcl flow/common/spare.tcl,$(wildcard flow/common/*.tcl flow/common/*.py)) $(wildcard flow/$(1)/setup.tcl) flow/$(1)/floorplan.tcl $$(ROUTER_INPUTS_$(1)),floorplan)
 
 $(BUILD)/$(1)/floorplan.odb: $(BUILD)/$(1)/floorplan.stamp
 	$$(call route_stage,$(1),floorplan)
@@ -143,7 +145,7 @@ endef
 # Stage after stage on the database of the one before
 define stage_rules
 $(BUILD)/$(1)/$(3).stamp: FORCE $(BUILD)/$(1)/$(2).odb
-	$$(call stamp,$(BUILD)/$(1)/$(2).odb $(filter-out flow/common/eco.tcl,$(wildcard flow/common/*.tcl flow/common/*.py)) $(wildcard flow/$(1)/setup.tcl) flow/$(1)/$(3).tcl $(if $(filter eco,$(3)),flow/common/eco.tcl $(wildcard flow/$(1)/rcx_extract.tcl)) \
+	$$(call stamp,$(BUILD)/$(1)/$(2).odb $(filter-out flow/common/eco.tcl flow/common/spare.tcl,$(wildcard flow/common/*.tcl flow/common/*.py)) $(wildcard flow/$(1)/setup.tcl) flow/$(1)/$(3).tcl $(if $(filter eco,$(3)),flow/common/eco.tcl $(wildcard flow/$(1)/rcx_extract.tcl)) \
 		constraints/$(1).func.sdc constraints/$(1).shift.sdc $$(ROUTER_INPUTS_$(1)),$(3))
 
 $(BUILD)/$(1)/$(3).odb: $(BUILD)/$(1)/$(3).stamp $(BUILD)/$(1)/$(2).odb
@@ -228,16 +230,23 @@ signoff-1.2:
 	exit $$status
 
 # Whole sign-off of release 1.3, which rebuilds release 1.2's layouts and runs the ECO first
-signoff:
+signoff-1.3:
 	status=0; \
 	$(MAKE) --no-print-directory signoff-frl_lane-1.3 || status=1; \
 	$(MAKE) --no-print-directory signoff-kankan_frl-1.3 || status=1; \
+	exit $$status
+
+# Whole sign-off of release 1.4, which rebuilds release 1.2's layouts and runs release 1.3's ECO and the spare stages first
+signoff:
+	status=0; \
+	$(MAKE) --no-print-directory signoff-frl_lane-1.4 || status=1; \
+	$(MAKE) --no-print-directory signoff-kankan_frl-1.4 || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 
 # The project's own sign-off checks, each run even after another fails, with a log each in build/own
 OWN_CHECKS := four-state four-state-netlist flat-timing-selftest flat-timing port-register-skew scan-shift \
-	floorplan-check pin-check top-unchanged memory-check-selftest memory-check vt-check-selftest vt-check ir-spread-selftest ir-spread
+	floorplan-check pin-check-1.4 spare-check memory-check-selftest memory-check vt-check-selftest vt-check ir-spread-selftest ir-spread
 OWN := $(BUILD)/own
 .PHONY: own-checks $(OWN_CHECKS)
 own-checks:
@@ -356,8 +365,8 @@ ci-bench: eco-source
 	status=0; \
 	signoff run signoff/frl_lane.toml --only lock,design,bench,mutants -j 4 || status=1; \
 	signoff run signoff/kankan_frl.toml --only lock,design,bench,mutants -j 6 || status=1; \
-	signoff run signoff/frl_lane-1.3.toml --only lock,design,bench -j 4 || status=1; \
-	signoff run signoff/kankan_frl-1.3.toml --only lock,design,bench -j 6 || status=1; \
+	signoff run signoff/frl_lane-1.4.toml --only lock,design,bench -j 4 || status=1; \
+	signoff run signoff/kankan_frl-1.4.toml --only lock,design,bench -j 6 || status=1; \
 	exit $$status
 ci-place: check-place-frl_lane
 ci-equiv: equiv-frl_lane
@@ -457,17 +466,22 @@ handoff-1.2: $(addprefix $(HANDOFF)/,$(HANDOFF_FILES))
 	@echo "handoff: $(words $(HANDOFF_FILES)) files in $(HANDOFF)"
 	python3 scripts/handoff_manifest.py --signoff $(BUILD)/signoff $(HANDOFF)/MANIFEST.txt $(addprefix $(HANDOFF)/,$(HANDOFF_FILES))
 
-# Pictures of release 1.3: both routed levels, the top's placement density, and its merged GDS with the partitions inside
+# Pictures of release 1.4: both routed levels, each with its spare clusters
+# marked, the top's placement density, and its merged GDS with the partitions inside
 IMAGES := doc/images
 .PHONY: pictures
-pictures: $(RELEASE_LANE).odb $(RELEASE_TOP).odb $(BUILD)/eco/kankan_frl/kankan_frl.gds
+pictures: $(RELEASE_LANE).odb $(RELEASE_TOP).odb $(SPARE_TOP)/kankan_frl.gds
 	QT_QPA_PLATFORM=offscreen DEF=$(RELEASE_LANE).def IMAGE=$(IMAGES)/frl_lane_route.png PLATFORM_DIR=$(PLATFORM_DIR) \
 		openroad -exit -no_init scripts/layout_picture.tcl
-	QT_QPA_PLATFORM=offscreen DEF=$(BUILD)/kankan_frl/$(FINAL_kankan_frl).def IMAGE=$(IMAGES)/kankan_frl_route.png PLATFORM_DIR=$(PLATFORM_DIR) \
-	BLOCK_LEF=$(BUILD)/frl_lane/frl_lane.lef openroad -exit -no_init scripts/layout_picture.tcl
+	QT_QPA_PLATFORM=offscreen klayout -zz -rd def=$(RELEASE_LANE).def -rd lef_dir=$(PLATFORM_DIR)/lef -rd image=$(IMAGES)/frl_lane_spares.png \
+		-r scripts/spare_picture.py
+	QT_QPA_PLATFORM=offscreen DEF=$(RELEASE_TOP).def IMAGE=$(IMAGES)/kankan_frl_route.png PLATFORM_DIR=$(PLATFORM_DIR) \
+	BLOCK_LEF=$(SPARE_LANE)/frl_lane.lef openroad -exit -no_init scripts/layout_picture.tcl
+	QT_QPA_PLATFORM=offscreen klayout -zz -rd def=$(RELEASE_TOP).def -rd lef_dir=$(PLATFORM_DIR)/lef -rd block_lef=$(SPARE_LANE)/frl_lane.lef \
+		-rd image=$(IMAGES)/kankan_frl_spares.png -r scripts/spare_picture.py
 	QT_QPA_PLATFORM=offscreen DEF=$(BUILD)/kankan_frl/place.def IMAGE=$(IMAGES)/kankan_frl_place.png PLATFORM_DIR=$(PLATFORM_DIR) \
 	BLOCK_LEF=$(BUILD)/frl_lane/frl_lane.lef DENSITY=1 openroad -exit -no_init scripts/layout_picture.tcl
-	QT_QPA_PLATFORM=offscreen klayout -zz -rd gds=$(BUILD)/eco/kankan_frl/kankan_frl.gds -rd image=$(IMAGES)/kankan_frl_gds.png \
+	QT_QPA_PLATFORM=offscreen klayout -zz -rd gds=$(SPARE_TOP)/kankan_frl.gds -rd image=$(IMAGES)/kankan_frl_gds.png \
 		-rd width=1400 -r scripts/gds_picture.py
 
 versions:
@@ -480,3 +494,6 @@ FORCE:
 
 # Release 1.3
 include eco/eco.mk
+
+# Release 1.4
+include eco/spare.mk

@@ -7,9 +7,10 @@ ECO_REGISTERS := eco/splice_owed.registers
 ECO_LANE := $(ECO)/frl_lane
 ECO_TOP := $(ECO)/kankan_frl
 HANDOFF_13 := $(BUILD)/handoff-1.3
+SIGNOFF_RUNS_13 := $(BUILD)/signoff-1.3
 
 .PHONY: eco-source eco-synth eco-lane eco-top eco-frozen eco-cases-1.2 signoff-frl_lane-1.3 signoff-kankan_frl-1.3 \
-	handoff handoff-views-1.3 views-1.3
+	handoff-1.3 handoff-views-1.3 views-1.3
 
 # Patched copy of the sources, redone when a patch or a copied file changes
 eco-source: $(ECO_SRC)/copied
@@ -98,21 +99,21 @@ views-1.3: handoff-views-1.3
 	@echo "views: copied $(words $(VIEWS)) views into views/release-1.3"
 
 # Link the release's sign-off runs by level name, for the own checks and the hand-off
-$(SIGNOFF_RUNS)/%/report.json:
+$(SIGNOFF_RUNS_13)/%/report.json:
 	@test -s $(BUILD)/signoff/$*-1.3/report.json || { echo "handoff: no finished sign-off run $*-1.3, run make signoff-$*-1.3 first"; exit 1; }
-	@mkdir -p $(SIGNOFF_RUNS)
-	ln -sfn ../signoff/$*-1.3 $(SIGNOFF_RUNS)/$*
+	@mkdir -p $(SIGNOFF_RUNS_13)
+	ln -sfn ../signoff/$*-1.3 $(SIGNOFF_RUNS_13)/$*
 
 # Whole sign-off of each level of release 1.3
 signoff-frl_lane-1.3: $(ECO_LANE)/eco.odb $(ECO_LANE)/eco.def $(ECO_SRC)/copied $(addprefix $(HANDOFF_13)/,$(call view_names,frl_lane))
 	signoff run signoff/frl_lane-1.3.toml $(SIGNOFF_FLAGS)
-	@mkdir -p $(SIGNOFF_RUNS)
-	ln -sfn ../signoff/frl_lane-1.3 $(SIGNOFF_RUNS)/frl_lane
+	@mkdir -p $(SIGNOFF_RUNS_13)
+	ln -sfn ../signoff/frl_lane-1.3 $(SIGNOFF_RUNS_13)/frl_lane
 signoff-kankan_frl-1.3: $(ECO_TOP)/kankan_frl.gds $(ECO_TOP)/eco.def $(ECO_SRC)/copied power-sources \
 		$(addprefix $(HANDOFF_13)/,$(call view_names,kankan_frl))
 	signoff run signoff/kankan_frl-1.3.toml $(SIGNOFF_FLAGS)
-	@mkdir -p $(SIGNOFF_RUNS)
-	ln -sfn ../signoff/kankan_frl-1.3 $(SIGNOFF_RUNS)/kankan_frl
+	@mkdir -p $(SIGNOFF_RUNS_13)
+	ln -sfn ../signoff/kankan_frl-1.3 $(SIGNOFF_RUNS_13)/kankan_frl
 
 # Layout, sign-off netlists and parasitics, and constraints of release 1.3
 $(HANDOFF_13)/frl_lane.gds: $(ECO_LANE)/frl_lane.gds
@@ -122,15 +123,15 @@ $(HANDOFF_13)/kankan_frl.gds: $(ECO_TOP)/kankan_frl.gds
 	@mkdir -p $(@D)
 	cp $< $@
 define handoff_rules_13
-$(HANDOFF_13)/$(1).v: $(SIGNOFF_RUNS)/$(1)/report.json
+$(HANDOFF_13)/$(1).v: $(SIGNOFF_RUNS_13)/$(1)/report.json
 	@mkdir -p $$(@D)
-	cp $(SIGNOFF_RUNS)/$(1)/layout/final.v $$@
-$(HANDOFF_13)/$(1).pg.v: $(SIGNOFF_RUNS)/$(1)/report.json
+	cp $(SIGNOFF_RUNS_13)/$(1)/layout/final.v $$@
+$(HANDOFF_13)/$(1).pg.v: $(SIGNOFF_RUNS_13)/$(1)/report.json
 	@mkdir -p $$(@D)
-	cp $(SIGNOFF_RUNS)/$(1)/layout/final.pg.v $$@
-$(HANDOFF_13)/$(1)_%.spef: $(SIGNOFF_RUNS)/$(1)/report.json
+	cp $(SIGNOFF_RUNS_13)/$(1)/layout/final.pg.v $$@
+$(HANDOFF_13)/$(1)_%.spef: $(SIGNOFF_RUNS_13)/$(1)/report.json
 	@mkdir -p $$(@D)
-	cp $(SIGNOFF_RUNS)/$(1)/parasitics/$$*.spef $$@
+	cp $(SIGNOFF_RUNS_13)/$(1)/parasitics/$$*.spef $$@
 endef
 $(foreach level,$(LEVELS),$(eval $(call handoff_rules_13,$(level))))
 $(HANDOFF_13)/%.sdc: constraints/%.sdc
@@ -141,9 +142,9 @@ $(HANDOFF_13)/%.rst: doc/%.rst
 	cp $< $@
 
 # Whole hand-off of release 1.3, with a manifest of every file
-handoff: $(addprefix $(HANDOFF_13)/,$(HANDOFF_FILES))
+handoff-1.3: $(addprefix $(HANDOFF_13)/,$(HANDOFF_FILES))
 	@echo "handoff: $(words $(HANDOFF_FILES)) files in $(HANDOFF_13)"
-	python3 scripts/handoff_manifest.py --signoff $(SIGNOFF_RUNS) $(HANDOFF_13)/MANIFEST.txt $(addprefix $(HANDOFF_13)/,$(HANDOFF_FILES))
+	python3 scripts/handoff_manifest.py --signoff $(SIGNOFF_RUNS_13) $(HANDOFF_13)/MANIFEST.txt $(addprefix $(HANDOFF_13)/,$(HANDOFF_FILES))
 
 # Release 1.2's RTL under the ECO's cases, which must fail there
 # The copy takes the test patch alone, and the release 1.3 configurations run
