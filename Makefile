@@ -76,12 +76,14 @@ vt-check-selftest:
 		echo "vt-check-selftest: PASS, the check caught the SLVT share"; \
 	fi
 
-# Floorplan rules on the placed layout of both levels and on the top's abstract, after the bad cases
+# Floorplan rules on the placed and the released layout of both levels and on the top's abstract, after the bad cases
 floorplan-check: $(BUILD)/frl_lane/place.odb $(BUILD)/kankan_frl/place.odb $(BUILD)/kankan_frl/kankan_frl.lef
 	python3 scripts/check_floorplan.py --self-test
 	python3 scripts/check_floorplan.py frl_lane --def $(BUILD)/frl_lane/place.def
 	python3 scripts/check_floorplan.py kankan_frl --def $(BUILD)/kankan_frl/place.def --block-lef $(BUILD)/frl_lane/frl_lane.lef
 	python3 scripts/check_floorplan.py kankan_frl --lef $(BUILD)/kankan_frl/kankan_frl.lef --block-lef $(BUILD)/frl_lane/frl_lane.lef
+	python3 scripts/check_floorplan.py frl_lane --def $(RELEASE_LANE).def
+	python3 scripts/check_floorplan.py kankan_frl --def $(RELEASE_TOP).def --block-lef $(SPARE_LANE)/frl_lane.lef
 
 # Placed cell area over row area in the top's band, strips and channels, placed and final
 .PHONY: density

@@ -329,3 +329,74 @@ them at the PHY's peak rate, which no case drives.
 
 Release 1.3 fixes the first of the two and tests it (finding 8); the second
 stays untested.
+
+Review of the spare cell plan (release 1.4)
+-------------------------------------------
+
+The spare cell plan (specification, Spare cells) was reviewed on its first
+layouts (run spare-1) in the same way, by recomputing its figures and
+measuring the layouts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 34 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 9
+     - The plan sized the spares at two for each cell that resynthesis
+       added and said the partition's largest fix fits in its 560 spares.
+       But 160 of them are flops and tie cells, so 400 are gates, and the
+       error table's fix (+257 cells by resynthesis) takes about 510.
+     - high
+     - The specification counts gates and flops apart, sizes a metal fix
+       from the RTL change written by hand, and states that a fix as large
+       as resynthesis made the error table's does not fit in the
+       partition's spares and needs new base layers.
+     - ``runs/spare_mix.txt`` and the specification's count
+   * - 10
+     - The top's exempt area took in everything between the edge strips
+       below the band, the strip south of lanes 6 and 7 too, which is no
+       channel: 275 of its cells lay more than 30 um from a cluster (the
+       worst, ``_080758_`` at (169.10, 9.04), 169 um from cluster c000),
+       and the spare check passed.
+     - medium
+     - The channels are the column channel and the row channels between
+       the partitions' south and north edges. The spare check's new bad
+       case removes every cluster below the band and must fail on reach;
+       the check failed on run spare-1's top with the corrected channels.
+     - ``make spare-check``, run spare-2
+   * - 11
+     - The keep-off from congested gcells and the 4 um between clusters
+       were tested at a cluster's middle only, while its cells spread up to
+       6 um from it: 101 spare cells of 21 top clusters lay within the
+       keep-off, and 45 pairs of clusters closer than 4 um, two of them
+       overlapping.
+     - medium
+     - The planner tests every packed cell against a 1 um keep-off from
+       each congested gcell (937 at the top) and every cluster's outline
+       against the others', and reads the partition's congestion report too.
+     - run spare-2 (``plan.rpt`` of each level)
+   * - 12
+     - The floorplan check's rule that the chains hold every scan flop
+       fails on the released layouts (4,066 of 4,146 in the partition),
+       since the spare flops stay out of the chains, and the check read only
+       the placed layouts.
+     - medium
+     - The rule leaves out the spare flops, and ``make floorplan-check``
+       also reads both released layouts (partition utilization 56.9%,
+       within 54% +- 3 points).
+     - ``make floorplan-check``
+
+Three findings change nothing in the layout and stand as weaknesses in the
+README. The requirements ask that every cell serve the function, and the
+spares (5,880 cells in the chip) serve only later fixes; they are there
+because release 1.4 asks for them, and no logic cell was added to reach a
+size. The clusters in the top's edge strips lie up to 76 um (cluster c000 of run spare-1) from a leaf of
+the core clock's tree (cluster c000), where the nearest clock nets are the
+port registers' tree, so a fix flop there joins the port-register skew
+limit. Two partition and twelve top tie nets are routed partly on M5 or M6,
+so a fix that frees a pin there cuts a wire above M4.

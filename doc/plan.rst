@@ -1182,7 +1182,8 @@ Macro orientation               west SRAM MY (FN), east SRAM R0 (N), on the
                                 every partition R0
 Scan chains                     4 (partition) or 8 (top) complete chains from
                                 ``scan_in[k]`` to ``scan_out[k]``, holding every
-                                scan flop of the level
+                                scan flop of the level but the spare flops,
+                                which stay out of the chains (Spare cells)
 Routing layers                  settings and wires up to M6 (partition) or M7
                                 (top)
 Withdrawn memory                no 256x64 instance
@@ -1226,16 +1227,25 @@ Cell                     Count Use in a fix
 A cluster takes 6.43 um of row, 1.74 um2.
 
 The partition has 40 clusters (560 cells) and the top 100 (1,400 cells),
-2.0% of each level's 27,525 and 68,536 synthesized cells. Counted as cells
-added by resynthesis, the fixes since the freeze were +3 (the sideband's
-ready and valid in reset), +235 (stale audio replacements), +171 (OSD words
-past the window), +257 (the error table's reuse) and +105 (release 1.3's
-splice queue). A fix made by hand from clusters that have no AND-OR cells
-takes about two spare cells for each such cell, so the largest partition fix
-needs about 510 spares and the largest top fix about 470. Both levels have
-that many, with two fifths of them in clusters beside the logic that the
-fixes changed. A change of the size of release 1.3's cones
-(1,874 gates copied) does not fit in metal and still needs new base layers.
+2.0% of each level's 27,525 and 68,536 synthesized cells. Of a cluster's 14
+cells, 10 are gates for logic (NAND, NOR, inverters, AOI, OAI, XOR and the
+buffer), so the partition offers 400 such gates and 80 flops, and the top
+1,000 gates and 200 flops.
+
+A fix made in metal is written by hand from the RTL change, and is smaller
+than what resynthesis changes. The fixes since the freeze changed one to
+eight terms each in the RTL: two AND terms on the sideband's ready and valid,
+one OR term in each of the error table's 8 entries, the stale flags and
+their clears of the audio replacement slots (12 registers), and the OSD
+match's late test (32 registers). Mapped by hand onto NAND, NOR, AOI, OAI and
+inverters, at about two spare gates for each synthesized gate, the first two
+take a few tens of spares, and the two top fixes take fewer flops than the
+top's 200. Counted as resynthesis counts them instead (cells added, new minus
+old: +3, +257, +235 and +171, and +105 for release 1.3's splice queue), the
+largest top fix takes about 470 of the top's 1,000 gates, but the largest
+partition fix (the error table's, about 510 gates) takes more than the
+partition's 400. Such a fix, and a change of the size of release 1.3's cones
+(1,874 gates copied), does not fit in metal and needs new base layers.
 
 Every logic cell of the partition, and every logic cell of the top outside
 the channels between partitions, must lie within 30 um (Manhattan, from the
@@ -1244,26 +1254,32 @@ cell's middle to the nearest point of the cluster's outline) of a cluster.
 
 #. clusters enough to reach every logic cell within 28 um of a cluster's
    middle, each chosen where it reaches the most cells not yet reached;
-#. 40% of the clusters within 8 um of as many cells of the fix regions as
-   possible: the splice queue, splicer and error table in the partition, and
-   each link's parser, overlay, OSD match and audio replacement at the top;
+#. up to 40% of the clusters within 8 um of as many cells of the fix regions
+   as possible, until every such cell is reached: the splice queue, splicer
+   and error table in the partition, and each link's parser, overlay, OSD
+   match and audio replacement at the top;
 #. the rest, each beside the logic cell farthest from any cluster.
 
 A cluster's cells go on free sites, where only fill or decap cells stand,
-within 6 um and three rows of its middle, and clusters keep 4 um apart. No
-cluster goes into the channels between partitions, within 4.5 um across and
-1.5 um along of a gcell that the top's global route reported over its reserve
-(749 gcells, the band's hot spots below the sideband pins among them), or on
-a row whose placed density within 5 um of the cluster's middle is over 85%.
+within 6 um and three rows of its middle, and the clusters' outlines keep
+4 um apart. No cluster cell goes into the channels between partitions (the
+column channel and the row channels, between the partitions' south and north
+edges; the strip south of the partitions is an edge strip), within 1 um of a
+gcell that the level's global route reported over its reserve (937 gcells at
+the top, the band's hot spots below the sideband pins among them, and one in
+the partition), or on a row whose placed density within 5 um of the
+cluster's middle is over 85%. Placed density is the placement stage's: the
+clock tree, hold buffers and repair later filled some of those rows further,
+and 64 rows under the top's clusters are over 85% in the routed layout.
 
 ============================================ ============= ==============
-Figure (run spare-1)                         ``frl_lane``  ``kankan_frl``
+Figure (run spare-2)                         ``frl_lane``  ``kankan_frl``
 ============================================ ============= ==============
-clusters, reach / fix regions / spread       13 / 16 / 11  39 / 40 / 21
+clusters, reach / fix regions / spread       13 / 16 / 11  47 / 35 / 18
 spare cells, share of synthesized cells      560, 2.0%     1,400, 2.0%
-logic cells reached (channel cells exempt)   30,113        98,311 (3,195)
-largest distance to a cluster                15.4 um       24.9 um
-fill and decap cells removed                 712           1,766
+logic cells reached (channel cells exempt)   30,113        98,620 (2,886)
+largest distance to a cluster                15.4 um       23.2 um
+fill and decap cells removed                 712           1,682
 ============================================ ============= ==============
 
 Each spare input is tied off on a net of its own cluster. The low net

@@ -12,12 +12,12 @@ SPARE_ENV = THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) VT_LIST="RVT LVT"
 
 # Plans: 40 clusters of 14 cells in the partition, 100 in the top
 spare-plan: $(SPARE_LANE)/plan.tcl $(SPARE_TOP)/plan.tcl
-$(SPARE_LANE)/plan.tcl: $(ECO_LANE)/eco.def $(BUILD)/frl_lane/place.def scripts/spare_plan.py scripts/region_density.py
+$(SPARE_LANE)/plan.tcl: $(ECO_LANE)/eco.def $(BUILD)/frl_lane/place.def $(BUILD)/frl_lane/congestion.rpt scripts/spare_plan.py scripts/region_density.py
 	@mkdir -p $(@D)
 	python3 scripts/spare_plan.py frl_lane --def $(ECO_LANE)/eco.def --place-def $(BUILD)/frl_lane/place.def \
-		--clusters 40 --tcl $@ --report $(SPARE_LANE)/plan.rpt
-$(BUILD)/kankan_frl/congestion.rpt: $(BUILD)/kankan_frl/route.odb
-	@test -s $@ || { echo "spare: the route stage of kankan_frl wrote no congestion report"; exit 1; }
+		--congestion $(BUILD)/frl_lane/congestion.rpt --clusters 40 --tcl $@ --report $(SPARE_LANE)/plan.rpt
+$(BUILD)/%/congestion.rpt: $(BUILD)/%/route.odb
+	@test -s $@ || { echo "spare: the route stage of $* wrote no congestion report"; exit 1; }
 $(SPARE_TOP)/plan.tcl: $(BUILD)/kankan_frl/$(FINAL_kankan_frl).def $(BUILD)/kankan_frl/place.def $(BUILD)/kankan_frl/congestion.rpt \
 		$(BUILD)/frl_lane/frl_lane.lef scripts/spare_plan.py scripts/region_density.py
 	@mkdir -p $(@D)

@@ -302,7 +302,11 @@ def check(level, def_path, settings_path, platform_dir, block_lef):
 
     # chains
     lengths = trace_chains(design, targets["chains"])
-    scan_flops = sum(1 for component in components.values() if component["master"].startswith("SDFH"))
+    # The spare flops of release 1.4 stay out of the chains, with their pins tied
+    scan_flops = sum(1 for name, component in components.items() if component["master"].startswith("SDFH") and not name.startswith("spare_"))
+    spare_flops = sum(1 for name, component in components.items() if component["master"].startswith("SDFH") and name.startswith("spare_"))
+    if spare_flops:
+        notes.append(f"{spare_flops} spare flops outside the chains")
     stitched = [length for length in lengths if length]
     if not stitched and scan_flops and def_path.endswith("floorplan.def"):
         notes.append(f"{scan_flops} scan flops, chains not stitched yet")

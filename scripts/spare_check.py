@@ -189,15 +189,18 @@ def channel_exemption(layout, masters):
     west = min(b[0] for b in blocks)
     east = max(b[2] for b in blocks)
     array_top = max(b[3] for b in blocks)
+    array_bottom = min(b[1] for b in blocks)
     columns = sorted({b[0] for b in blocks})
     if len(columns) < 2:
         raise Failure("the partitions stand in one column, so the top has no column channel")
     gap = (min(b[2] for b in blocks if b[0] == columns[0]), columns[1])
-    say(f"channels: below y {array_top:.2f} between x {west:.2f} and {east:.2f}, column channel x {gap[0]:.2f} to {gap[1]:.2f}")
+    say(f"channels: y {array_bottom:.2f} to {array_top:.2f} between x {west:.2f} and {east:.2f}, column channel x {gap[0]:.2f} to {gap[1]:.2f}")
 
-    # Exempt all below the band and between the strips: the column channel and the row channels
+    # Exempt the column channel and the row channels between the partitions
+    # The strip south of the array is an edge strip, not a channel, so its cells must be reached.
     def exempt(x, y):
-        return y < array_top and west <= x < east
+        return array_bottom <= y < array_top and west <= x < east
+    exempt.array_top = array_top
     return exempt
 
 
@@ -418,15 +421,14 @@ def check(level, def_path, masters, limit, list_path=None, keep_text=False):
 
 def write_list(path, level, def_path, spares, units):
     rows = []
-    for name, (master, (x, y, _)) in spares.items():
+    for name, (master, (x, y, orient)) in spares.items():
         _, cluster, role = name.split("_", 2)
-        rows.append((cluster, role, name, master, x / units, y / units))
+        rows.append((cluster, role, name, master, x / units, y / units, orient))
     rows.sort()
     with open(path, "w") as out:
-        out.write(f"# spare cells of {level}, written by scripts/spare_check.py from DEF {os.path.abspath(def_path)}\n")
-        out.write("instance,cell,x_um,y_um,cluster\n")
-        for cluster, role, name, master, x, y in rows:
-            out.write(f"{name},{master},{x:.3f},{y:.3f},{cluster}\n")
+        out.write("instance,cell,x_um,y_um,orient,cluster\n")
+        for cluster, role, name, master, x, y, orient in rows:
+            out.write(f"{name},{master},{x:.3f},{y:.3f},{orient},{cluster}\n")
     say(f"wrote {len(rows)} spare cells to {path}")
 
 
@@ -507,6 +509,15 @@ def self_test(level, def_path, masters, limit, build):
     output = (f"spare_{first}_dff0", "QN")
     own_net = (layout.pin_nets.get(output) or [None])[0]
 
+    # Pick the top's clusters in the edge strips, whose cells no channel exempts
+    strip_clusters = []
+    if level == "kankan_frl":
+        band_bottom = channel_exemption(layout, masters).array_top
+        strip_clusters = [name for name in names if boxes[name][3] < band_bottom]
+        if not strip_clusters:
+            say("self-test FAIL, the good layout has no cluster below the band")
+            return 1
+
     cases = [
         ("a", "centre_removed", f"cluster {centre} nearest the centre removed", "reach", None,
          lambda copy: copy.drop_clusters([centre])),
@@ -516,6 +527,8 @@ def self_test(level, def_path, masters, limit, build):
          lambda copy: copy.move_pin(*output, source=own_net, target=logic_net)),
         ("c", "input_moved", f"spare_{first}_nand0 A moved to spare_{second}_hi", "structure", f"spare_{first}_nand0 A",
          lambda copy: copy.move_pin(f"spare_{first}_nand0", "A", f"spare_{first}_hi", f"spare_{second}_hi")),
+        ("e", "strips_bare", "every cluster below the band removed", "reach", None,
+         lambda copy: copy.drop_clusters(strip_clusters)),
         ("d", "role_missing", f"spare_{first}_xor removed", "structure", f"cluster {first} lacks xor",
          lambda copy: copy.drop_component(f"spare_{first}_xor").move_pin(f"spare_{first}_xor", "A", f"spare_{first}_hi")
          .move_pin(f"spare_{first}_xor", "B", f"spare_{first}_hi")),

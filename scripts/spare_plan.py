@@ -233,6 +233,7 @@ def main():
     parser.add_argument("--reach", type=float, default=28.0, help="planned reach from a cluster's middle in um, under the 30 um limit")
     parser.add_argument("--focus-reach", type=float, default=8.0)
     parser.add_argument("--row-density", type=float, default=0.85)
+    parser.add_argument("--hot-clear", type=float, default=1.0, help="clearance in um of every cluster cell from a congested gcell")
     parser.add_argument("--tcl", required=True)
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
@@ -257,10 +258,12 @@ def main():
     if args.level == "kankan_frl" and len(blocks) != 8:
         fail(f"expected 8 partitions at the top, found {len(blocks)}")
 
+    # The channels lie between the partitions; the strip south of them is an edge strip
     def in_channel(x, y):
         if not blocks:
             return False
-        return min(b[0] for b in blocks) <= x < max(b[2] for b in blocks) and y < max(b[3] for b in blocks)
+        return (min(b[0] for b in blocks) <= x < max(b[2] for b in blocks)
+                and min(b[1] for b in blocks) <= y < max(b[3] for b in blocks))
 
     # hold every cluster cell out of the channels' rows
     spans = Rows(rows, components, sizes, 1000)
@@ -269,8 +272,9 @@ def main():
         west = min(b[0] for b in blocks)
         east = max(b[2] for b in blocks)
         array_top = max(b[3] for b in blocks)
+        array_bottom = min(b[1] for b in blocks)
         for y in spans.rows:
-            if y < array_top:
+            if array_bottom <= y < array_top:
                 spans.blocked[y].append((west, east))
                 spans.blocked[y].sort()
 
@@ -303,9 +307,26 @@ def main():
     grid = numpy.array([(x, y) for y in ys for x in xs])
     keep = numpy.array([not in_channel(x * 1000, y * 1000) for x, y in grid])
     for x0, y0, x1, y1 in hot:
-        keep &= ~((grid[:, 0] > x0 - 4.5) & (grid[:, 0] < x1 + 4.5) & (grid[:, 1] > y0 - 1.5) & (grid[:, 1] < y1 + 1.5))
+        keep &= ~((grid[:, 0] > x0 - args.hot_clear) & (grid[:, 0] < x1 + args.hot_clear) & (grid[:, 1] > y0 - args.hot_clear) & (grid[:, 1] < y1 + args.hot_clear))
     grid = grid[keep]
     print(f"spare_plan: {len(grid)} candidate middles, {len(hot)} congested gcells kept clear")
+
+    # Return 1 when a packed cell comes near a congested gcell or another cluster
+    def crowded(cells):
+        for role, master, x, y, width in cells:
+            left, right = x / 1000, (x + width) / 1000
+            bottom, top = y / 1000, y / 1000 + 0.27
+            if len(hot) and numpy.any((hot[:, 0] < right + args.hot_clear) & (hot[:, 2] > left - args.hot_clear) & (hot[:, 1] < top + args.hot_clear) & (hot[:, 3] > bottom - args.hot_clear)):
+                return "hot"
+        left = min(c[2] for c in cells) / 1000
+        right = max(c[2] + c[4] for c in cells) / 1000
+        bottom = min(c[3] for c in cells) / 1000
+        top = max(c[3] for c in cells) / 1000 + 0.27
+        for cluster in clusters:
+            other = cluster["box"]
+            if other[0] < right + 4.0 and other[2] > left - 4.0 and other[1] < top + 4.0 and other[3] > bottom - 4.0:
+                return "spacing"
+        return None
 
     # Bin the logic cells by 1 um, so that coverage is counted on bins
     def binned(points):
@@ -316,7 +337,7 @@ def main():
 
     taken = {}
     clusters = []
-    rejected = {"density": 0, "room": 0}
+    rejected = {"density": 0, "room": 0, "hot": 0, "spacing": 0}
 
     # Try a candidate: pack it, hold the rows' placed density, and keep it
     def try_place(index, kind):
@@ -324,6 +345,10 @@ def main():
         cells = pack(spans, taken, round(x * 1000), round(y * 1000), sizes, 6000, 3)
         if cells is None:
             rejected["room"] += 1
+            return False
+        reason = crowded(cells)
+        if reason:
+            rejected[reason] += 1
             return False
         for row_y in {cell[3] for cell in cells}:
             if density(row_y, round(x * 1000)) > args.row_density:
@@ -389,7 +414,9 @@ def main():
     coarse_bins = coarse_bins * 3.0
     reached = cover(coarse_bins, coarse_weight, args.reach - 2.2, args.clusters, "reach")
     if nearest(logic).max() > args.reach:
-        fail(f"{reached} clusters leave a logic cell {nearest(logic).max():.1f} um from the nearest, over {args.reach} um")
+        far = logic[int(numpy.argmax(nearest(logic)))]
+        fail(f"{reached} clusters leave a logic cell at ({far[0]:.1f}, {far[1]:.1f}) {nearest(logic).max():.1f} um from the nearest, "
+             f"over {args.reach} um; candidates rejected: {rejected}")
     print(f"spare_plan: {reached} clusters reach every logic cell within {nearest(logic).max():.1f} um")
 
     # then the fix regions
@@ -464,6 +491,9 @@ def main():
             out.write(f"clusters_{kind.replace(' ', '_')} {sum(1 for cluster in clusters if cluster['kind'] == kind)}\n")
         out.write(f"candidates_without_room {rejected['room']}\n")
         out.write(f"candidates_on_dense_rows {rejected['density']}\n")
+        out.write(f"candidates_near_congestion {rejected['hot']}\n")
+        out.write(f"candidates_near_clusters {rejected['spacing']}\n")
+        out.write(f"congested_gcells {len(hot)}\n")
         for cluster in clusters:
             left, bottom, right, top = cluster["box"]
             out.write(f"cluster {cluster['name']} {cluster['kind'].replace(' ', '_')} {left:.3f} {bottom:.3f} {right:.3f} {top:.3f}\n")
