@@ -472,7 +472,7 @@ handoff-1.2: $(addprefix $(HANDOFF)/,$(HANDOFF_FILES))
 # marked, the top's placement density, and its merged GDS with the partitions inside
 IMAGES := doc/images
 .PHONY: pictures
-pictures: $(RELEASE_LANE).odb $(RELEASE_TOP).odb $(SPARE_TOP)/kankan_frl.gds
+pictures: $(RELEASE_LANE).odb $(RELEASE_TOP).odb $(BUILD)/spare/kankan_frl/kankan_frl.gds
 	QT_QPA_PLATFORM=offscreen DEF=$(RELEASE_LANE).def IMAGE=$(IMAGES)/frl_lane_route.png PLATFORM_DIR=$(PLATFORM_DIR) \
 		openroad -exit -no_init scripts/layout_picture.tcl
 	QT_QPA_PLATFORM=offscreen klayout -zz -rd def=$(RELEASE_LANE).def -rd lef_dir=$(PLATFORM_DIR)/lef -rd image=$(IMAGES)/frl_lane_spares.png \

@@ -29,6 +29,21 @@ frl_lane-1.3,setup_slack_ns,0.032205
 frl_lane-1.3,synth_cells,27523
 frl_lane-1.3,timed_endpoints,16832
 frl_lane-1.3,wire_length_um,172343
+frl_lane-1.4,bench_codeword_cycles,49.51
+frl_lane-1.4,bench_latency_cycles,222
+frl_lane-1.4,bench_latency_spread_cycles,0
+frl_lane-1.4,cell_area_um2,4588.98
+frl_lane-1.4,core_area_um2,9129.53
+frl_lane-1.4,die_area_um2,10048.4
+frl_lane-1.4,excepted_endpoints,0
+frl_lane-1.4,exceptions,2
+frl_lane-1.4,hold_slack_ns,0.009894
+frl_lane-1.4,period_ns,0.943
+frl_lane-1.4,power_mw,28.323
+frl_lane-1.4,setup_slack_ns,0.033265
+frl_lane-1.4,synth_cells,27523
+frl_lane-1.4,timed_endpoints,16832
+frl_lane-1.4,wire_length_um,172783
 kankan_frl,bench_codeword_cycles,49.51
 kankan_frl,bench_latency_cycles,222
 kankan_frl,bench_latency_spread_cycles,0
@@ -61,3 +76,19 @@ kankan_frl-1.3,setup_slack_ns,0.032546
 kankan_frl-1.3,synth_cells,68528
 kankan_frl-1.3,timed_endpoints,82854
 kankan_frl-1.3,wire_length_um,991198
+kankan_frl-1.4,bench_codeword_cycles,49.51
+kankan_frl-1.4,bench_latency_cycles,222
+kankan_frl-1.4,bench_latency_spread_cycles,0
+kankan_frl-1.4,cell_area_um2,16221.9
+kankan_frl-1.4,core_area_um2,117087
+kankan_frl-1.4,die_area_um2,120065
+kankan_frl-1.4,excepted_endpoints,40938
+kankan_frl-1.4,exceptions,14
+kankan_frl-1.4,hold_slack_ns,0.010656
+kankan_frl-1.4,max_delays_ns,10.943
+kankan_frl-1.4,period_ns,0.943
+kankan_frl-1.4,power_mw,267.159
+kankan_frl-1.4,setup_slack_ns,0.032392
+kankan_frl-1.4,synth_cells,68528
+kankan_frl-1.4,timed_endpoints,82854
+kankan_frl-1.4,wire_length_um,992512
