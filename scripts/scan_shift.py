@@ -451,7 +451,12 @@ def trace_level(modules, top, chains, directions, first_stages):
     for result in results:
         for name in result["elements"]:
             on_chain[name] = on_chain.get(name, 0) + 1
+    # Spare flops stay off the chains, with their pins tied (specification, Spare cells)
     flops = [name for cell, name, _ in module.instances if cell_role(cell) == "flop"]
+    spares = [name for name in flops if name.startswith("spare_")]
+    if spares:
+        say(f"  {len(spares)} spare flops of {top} left off the chains, as planned")
+    flops = [name for name in flops if not name.startswith("spare_")]
     missing = [name for name in flops if name not in on_chain]
     twice = [name for name, count in on_chain.items() if count > 1]
     if missing:

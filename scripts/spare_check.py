@@ -527,12 +527,14 @@ def self_test(level, def_path, masters, limit, build):
          lambda copy: copy.move_pin(*output, source=own_net, target=logic_net)),
         ("c", "input_moved", f"spare_{first}_nand0 A moved to spare_{second}_hi", "structure", f"spare_{first}_nand0 A",
          lambda copy: copy.move_pin(f"spare_{first}_nand0", "A", f"spare_{first}_hi", f"spare_{second}_hi")),
-        ("e", "strips_bare", "every cluster below the band removed", "reach", None,
-         lambda copy: copy.drop_clusters(strip_clusters)),
         ("d", "role_missing", f"spare_{first}_xor removed", "structure", f"cluster {first} lacks xor",
          lambda copy: copy.drop_component(f"spare_{first}_xor").move_pin(f"spare_{first}_xor", "A", f"spare_{first}_hi")
          .move_pin(f"spare_{first}_xor", "B", f"spare_{first}_hi")),
     ]
+
+    if strip_clusters:
+        cases.append(("e", "strips_bare", "every cluster below the band removed", "reach", None,
+                      lambda copy: copy.drop_clusters(strip_clusters)))
 
     build.mkdir(parents=True, exist_ok=True)
     lines = []
