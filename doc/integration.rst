@@ -29,6 +29,11 @@ ECO on release 1.2's routed partition: nothing at the pins changes, both
 abstracts are release 1.2's, and the top's routed layout is release 1.2's
 wire for wire. Its views are renewed: the partition's layout and timing
 models, and the top's timing models, netlists, parasitics and merged GDS.
+Release 1.4 adds spare cell clusters to both levels' base layers (see Spare
+cells) by a script on release 1.3's routed layouts. Every pin, the outline,
+the placement of every standing cell and the clock trees are kept, which the
+sign-off command's frozen check and ``make pin-check-1.4`` hold, so again no
+pin moved. All views are renewed.
 
 =================================== ====== ===== ==========================================
 Pins                                Edge   Layer Order
@@ -47,11 +52,12 @@ pin coordinates are in the top's abstract, ``kankan_frl.lef``.
 Views
 -----
 
-``make handoff`` collects the views of release 1.3 in ``build/handoff-1.3``,
-and ``make handoff-1.2`` those of release 1.2 in ``build/handoff``
-(``HANDOFF`` names another folder). Each reads the sign-off run of each
-level of its release and never starts one, so you run ``make signoff``
-(release 1.3) or ``make signoff-1.2`` first.
+``make handoff`` collects the views of release 1.4 in ``build/handoff-1.4``,
+``make handoff-1.3`` those of release 1.3 in ``build/handoff-1.3``, and
+``make handoff-1.2`` those of release 1.2 in ``build/handoff`` (``HANDOFF``
+names another folder). Each reads the sign-off run of each level of its
+release and never starts one, so you run ``make signoff`` (release 1.4),
+``make signoff-1.3`` or ``make signoff-1.2`` first.
 The manifest refuses a GDS that the level's last sign-off run did not judge,
 because the netlists and parasitics come from that run.
 
@@ -72,19 +78,25 @@ View                                        Contents
 ``LEVEL_CORNER.spef``                       extracted parasitics of each level
 ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``     constraints of each level and mode
 ``integration.rst``, ``rebank.rst``         these notes and the rebank record
+``LEVEL_spares.csv``                        the spare cells of each level (release 1.4):
+                                            instance, cell, x and y of its origin in um,
+                                            cluster
 ``MANIFEST.txt``                            every file with its size and sha256, the commit
                                             that built them and each level's sign-off verdict
 =========================================== =================================================
 
 The abstracts and timing models are also committed: release 1.2's in
-``views/`` and release 1.3's in ``views/release-1.3``. ``make views`` and
-``make views-1.3`` rebuild them and copy them there, and each level's sign-off
+``views/``, release 1.3's in ``views/release-1.3`` and release 1.4's in
+``views/release-1.4``. ``make views``, ``make views-1.3`` and ``make
+views-1.4`` rebuild them and copy them there, and each level's sign-off
 run compares the committed files of its own release with the ones just
 built. The first line of
 each names the make target and the script that wrote it.
 
 The partition's abstract and timing models are the ones its finish stage
-writes and the top is laid out and signed off with. The top's abstract is
+writes and the top is laid out and signed off with. In release 1.4 both
+levels' views come from their spare stage (``flow/common/spare.tcl``), the
+top's abstract by the same script as before. The top's abstract is
 written from its eco stage by ``scripts/abstract_lef.tcl``. It blocks M1 to
 M7 and the threshold implant layers over the whole die, since the top routes
 signals up to M7. Above M7 it keeps the supply grid as drawn, with the M8
@@ -116,6 +128,45 @@ files of a level hold the same extraction. The constraints source the
 sign-off command's SDC procedures (``/opt/signoff/sdc.tcl``) for
 ``at_mean_arrival``, which counts every port budget from the mean clock
 arrival at the level's registers, so your timing tool needs that file too.
+
+Spare cells
+-----------
+
+From release 1.4 each partition holds 40 clusters of spare cells and the top
+100, so that a fix of up to a few hundred gates can be made in metal alone.
+The cells, their number and their placement are derived in the design plan
+(Spare cells). A cluster has two scan flops (``SDFHx1``), two NAND2, two
+NOR2, two inverters, an AOI21, an OAI21, an XOR2, a buffer and a tie cell of
+each value. Every logic cell of the partition, and of the top outside the
+channels between partitions, lies within 30 um of a cluster.
+
+A spare is named ``spare_<cluster>_<role>``, so a query such as
+``spare_c12_*`` finds a cluster and ``spare_*_nand*`` every spare NAND. The
+hand-off lists of both levels give each spare's cell, origin and cluster.
+Inside each partition the instances keep these names under the partition's
+instance, for example ``u_lane3/spare_c12_nand0``, and a partition fix
+applies to all eight copies alike, because they share one layout.
+
+In the delivered layout every spare input is on its cluster's tie net: the
+flops' pins and the inverters' and buffer's inputs on ``spare_<cluster>_lo``
+(TIELO), the other gates' inputs on ``spare_<cluster>_hi`` (TIEHI). Outputs
+are open, and the flops are on no clock tree and in no scan chain. A metal
+fix that uses a spare:
+
+#. cuts the spare's inputs from the tie net, on the lowest metal that joins
+   them, and leaves the other spares of the cluster on it;
+#. connects the inputs and the output to the fix's nets;
+#. for a flop, connects ``CLK`` to the nearest leaf net of the same clock's
+   tree and, unless the flop joins a scan chain, keeps ``SE`` on the low tie
+   net, and then checks hold on that flop at the fast corner, since a leaf
+   net's other sinks set its arrival. In the top's edge strips the nearest
+   clock nets are the port registers' tree, and a flop on it joins their
+   30 ps skew limit;
+#. routes the changed nets with every base layer held, and signs the level
+   off again with a ``[frozen]`` table that keeps ``base_layers``.
+
+A partition fix changes the partition's abstract and timing models only
+where its pins' timing changes; its pins and outline stay as they are.
 
 Clocks
 ------
@@ -261,9 +312,9 @@ counted at 3 mW.
 ============== ============================================ ====== ====== ====== =======
 Level          Analysis                                     Limit  VDD    VSS    Run
 ============== ============================================ ====== ====== ====== =======
-``frl_lane``   its own sign-off                             0.5%   0.314% 0.262% lane-15
-``kankan_frl`` partitions' current spread along their pins  2.0%   1.392% 1.259% top-26
-``kankan_frl`` sign-off command, each partition's current   2.0%   3.54%  2.75%  top-26
+``frl_lane``   its own sign-off                             0.5%   0.314% 0.262% lane-17
+``kankan_frl`` partitions' current spread along their pins  2.0%   1.392% 1.259% top-28
+``kankan_frl`` sign-off command, each partition's current   2.0%   3.54%  2.75%  top-28
                at the middle of its supply stripes
 ============== ============================================ ====== ====== ====== =======
 
@@ -277,23 +328,19 @@ estimates.
 Open items and known weaknesses
 -------------------------------
 
-The top is not signed off: its whole sign-off run of release 1.3 (top-27,
-release-1.3) ends SIGNOFF OPEN on two items, which stand in the pending list
-of the sign-off configuration with their figures (release 1.2's run ended
-open on the drop item alone). The top's size is not among the open items: its
-plan was corrected after its first synthesis (66,630 cells) to about 67,000
-cells of its own, and the sign-off configuration plans twice that,
-134,000, against the 68,528 cells (buffers and ties aside) of run top-26.
+The top is not signed off: its whole sign-off run of release 1.4 (top-28,
+release-1.4) ends SIGNOFF OPEN on one item, which stands in the pending list
+of the sign-off configuration with its figures, as in releases 1.2 and 1.3.
+The top's size is not among the open items: its plan was corrected after its
+first synthesis (66,630 cells) to about 67,000 cells of its own, and the
+sign-off configuration plans twice that, 134,000, against the 68,528 cells
+(buffers and ties aside) of run top-26.
 
 ================================= =================================================== ===========
 Item                              Figure                                              Run
 ================================= =================================================== ===========
-frozen layout of the top, sign-   the top's layout is release 1.2's byte for byte,    top-27,
-off command (``tool:``)           and the command stops on a start equal to the       release-1.3
-                                  final layout without comparing; the project's
-                                  ``make top-unchanged`` reads every section equal
-static drop, sign-off command     3.54% on VDD and 2.75% on VSS against 2.0%, where   top-26,
-(``tool:``)                       the command draws each partition's current at the   release-1.2
+static drop, sign-off command     3.54% on VDD and 2.75% on VSS against 2.0%, where   top-28,
+(``tool:``)                       the command draws each partition's current at the   release-1.4
                                   middle of its M6 supply pins. The project's spread
                                   analysis reads 1.39% and 1.26%, and with the
                                   partition's own 0.31% and 0.26% the levels come to
@@ -305,6 +352,15 @@ These weaknesses fail no check:
 ================================= =================================================== ===========
 Weakness                          Figure                                              Run
 ================================= =================================================== ===========
+spare capacity                    a fix as large as resynthesis made the error        spare-2
+                                  table's (about 510 gates by hand) exceeds the
+                                  partition's 400 spare gates; no metal fix has been
+                                  made with the spares yet
+spare flops in the edge strips    up to 76 um from a leaf of the core clock's tree;   spare-1
+                                  the nearest clock nets there are the port
+                                  registers' tree
+tie nets above M4                 two partition and twelve top tie nets run partly    spare-1
+                                  on M5 or M6
 replacements for lost packets     a replacement for an audio packet that never        none
                                   reached the link becomes stale only at the next
                                   audio header, so with two or more of them ahead of

@@ -1,6 +1,73 @@
 Kankan-FRL release notes
 ========================
 
+1.4
+---
+
+Release 1.4 is release 1.3 with spare cell clusters in the base layers of
+both levels, so that a later functional fix can be made in metal alone.
+``rtl/`` and the patches in ``eco/`` are release 1.3's, so the function,
+latency (222 cycles) and throughput (49.51 cycles a codeword) do not
+change. The clusters are put in by ``flow/common/spare.tcl`` on release
+1.3's routed layouts of each level; release 1.3 stays buildable and signed
+off by ``make signoff-1.3``. Its commits are 7c2d441 (the specification's
+Spare cells), 3e7176a (the fixes' cell mix), 3119ddf (the plan, the spare
+stage, the checks and the configurations), 7d5415e (the fixes from the
+plan's review) and the records after them; run release-1.4
+(``runs/release-1.4.rst``) built and signed it off from a fresh clone.
+
+What changed, and why
+~~~~~~~~~~~~~~~~~~~~~
+
+* 40 clusters of 14 cells in the partition (560 spares) and 100 at the top
+  (1,400), each 2.0% of the level's synthesized cells, within 30 um of every
+  logic cell (15.4 um and 23.2 um at most). Every spare input is tied on its
+  cluster's tie net, outputs are open, and spare flops are on no clock tree
+  and in no scan chain (specification, Spare cells).
+* Every pin, the outline, the placement of every standing cell and the clock
+  trees are kept; the sign-off command's ``frozen`` check holds them against
+  release 1.3's routed DEF on both levels, and ``make pin-check-1.4`` finds
+  both abstracts' pins and outline equal to release 1.3's.
+* ``make handoff`` writes ``frl_lane_spares.csv`` and
+  ``kankan_frl_spares.csv`` with every spare's cell, origin, orientation and
+  cluster. The integration notes say how a metal fix uses them.
+* The top's ``frozen`` check now compares a changed layout, so release 1.3's
+  ``tool:`` row for it is not taken into release 1.4.
+* The layout pictures are made from release 1.4's layouts, with two more
+  that mark the clusters.
+
+Figures
+~~~~~~~
+
+The partition: SIGNOFF PASS, ``frozen`` passed, setup +33.3 ps at SS (1.3:
++32.2), hold +9.9 ps at FF (+9.9), 560 cells added, none removed or moved,
+174 nets rerouted, cell area 4,589 um2 (4,520), 28.32 mW, coverage and
+mutants as in 1.3. The top: SIGNOFF OPEN on the ``ir`` ``tool:`` row alone
+(as in releases 1.2 and 1.3), ``frozen`` passed, setup +32.4 ps (+32.5),
+hold +10.7 ps (+10.7), 1,400 cells added, none removed or moved, 612 nets
+rerouted, cell area 16,222 um2 (16,048), 267.2 mW, coverage 98.9% and 96.9%
+and mutants 30 of 30 and 20 of 20 as in 1.3. Flat timing +31.8 ps and
++9.9 ps, port-register skew 19.4 ps and 19.0 ps, spread drop 1.39% and
+1.26%. The spares leak 0.058 uW in each partition and 0.144 uW in the top's
+own clusters, and never switch.
+
+Views and manifest
+~~~~~~~~~~~~~~~~~~
+
+``make handoff`` builds release 1.4's files in ``build/handoff-1.4`` with
+``MANIFEST.txt``: release 1.3's 26 and the two spare lists.
+``make handoff-1.3`` and ``make handoff-1.2`` build the earlier releases'.
+Every view is renewed, with the pins and outline of both abstracts equal to
+release 1.3's (``make pin-check-1.4``).
+
+Open and known
+~~~~~~~~~~~~~~
+
+The top's ``ir`` row stays open (README, What is closed and what is open).
+The spares cannot take a fix as large as resynthesis made the error table's,
+and no metal fix has been made with them yet (specification, Spare cells;
+``doc/design_review.rst``, findings 9 to 12 and the weaknesses after them).
+
 1.3
 ---
 

@@ -7,8 +7,9 @@ uncertainty, and hold at the fast corner. Figures of the top that pass through
 a partition, and every figure that touches an SRAM, rest on the SRAM's typical
 timing view and are estimates. Records of the runs are in this folder, and
 ``signoff.csv`` holds the figures that the sign-off command recorded for
-both levels in runs lane-15 and top-26, which run release-1.2 compared its
-own with. Other runs give theirs in their records. Port skew is the furthest port register from the port
+both levels in runs lane-15 and top-26 (release 1.2), lane-16 and top-27
+(release 1.3) and lane-17 and top-28 (release 1.4), which each release run
+compared its own with. Other runs give theirs in their records. Port skew is the furthest port register from the port
 registers' mean arrival of ``clk_core``, over the top and its partitions, in
 flat timing (limit 30 ps).
 
@@ -620,3 +621,47 @@ flat timing (limit 30 ps).
      - 0
      - 4,520 / 16,048
      - release-1.3.rst, signoff.csv
+   * - spare-1
+     - both
+     - commit 3119ddf, the first spare plan and spare stage on lane-16's and top-26's routed layouts
+     - GDS of both levels, no violation left, no repair; partition whole sign-off failed ``frozen`` on the spare flops (clock tree) and on removed fill listed under ``except``, passed once the table listed the flops; top whole sign-off failed only ``ir`` (no 1.4 row yet). Its review found the top's south strip exempt (275 cells over 30 um)
+     - +31.0 / +32.3 (OpenRCX)
+     - 0
+     - +9.9 / +10.7
+     - none
+     - 0
+     - 4,589 / 16,222
+     - spare_1.4.rst
+   * - spare-2
+     - both
+     - commit 7d5415e, the plan after its review: channels between the partitions only, every cell 1 um clear of congested gcells, outlines 4 um apart
+     - GDS of both levels, no violation left, no repair; reach 15.4 um and 23.2 um
+     - +31.0 / +32.3 (OpenRCX)
+     - 0
+     - +9.9 / +10.7
+     - none
+     - 0
+     - 4,589 / 16,222
+     - spare_1.4.rst
+   * - lane-17
+     - frl_lane
+     - spare-2's partition (release 1.4)
+     - GDS, whole sign-off of ``frl_lane-1.4`` with ``--record``, SIGNOFF PASS, ``frozen`` passed; 560 cells added, 0 removed, 0 moved, 174 nets rerouted
+     - +33.3
+     - 0
+     - +9.9
+     - none
+     - 0
+     - 4,589
+     - spare_1.4.rst, signoff.csv
+   * - top-28
+     - kankan_frl
+     - spare-2's top around lane-17's partition (release 1.4)
+     - merged GDS, whole sign-off of ``kankan_frl-1.4`` with ``--record``, SIGNOFF OPEN on the ``tool:`` row ``ir``, ``frozen`` passed; 1,400 cells added, 0 removed, 0 moved, 612 nets rerouted; own checks 15 of 15 PASS once commit d461eb9 left the spare flops out of the scan shift check's chain count and the strip case out of the partition's spare check, which had failed them (flat setup +31.8, hold +9.9; port skew 19.4 ps SS, 19.0 ps FF)
+     - +32.4 (a lockup latch; flat +31.8)
+     - 0
+     - +10.7 (flat +9.9)
+     - none (top-26's route)
+     - 0
+     - 16,222
+     - spare_1.4.rst, signoff.csv
