@@ -77,6 +77,12 @@ level power on the workload (mW)          28.322 to      267.1 to
 The spares never switch, so they add no switching or internal power. The
 level's power moves by the rerouted wires alone.
 
+The partition with its clusters marked (``make pictures``, run spare-2):
+
+.. image:: ../doc/images/frl_lane_spares.png
+   :width: 600
+   :alt: the lane partition with its 40 spare clusters outlined in red over the grey logic cells and the two SRAMs
+
 The frozen tables
 -----------------
 
