@@ -665,3 +665,14 @@ flat timing (limit 30 ps).
      - 0
      - 16,222
      - spare_1.4.rst, signoff.csv
+   * - release-1.4
+     - both
+     - fresh clone of commit d461eb9 beside the working checkout, ``make signoff`` without ``--record`` (release 1.2 rebuilt, release 1.3's ECO, the spare stages, both levels of 1.4), then ``make handoff``
+     - GDS, whole sign-off of both levels with lock and record judged (partition SIGNOFF PASS, top SIGNOFF OPEN on ``ir``), own checks 15 of 15, hand-off of 28 files; both GDS equal to lane-17's and top-28's
+     - +33.3 / +32.4 (a lockup latch)
+     - 0
+     - +9.9 / +10.7
+     - none
+     - 0
+     - 4,589 / 16,222
+     - release-1.4.rst, signoff.csv
