@@ -365,10 +365,8 @@ ci:
 
 ci-bench: eco-source
 	status=0; \
-	signoff run signoff/frl_lane.toml --only lock,design,bench,mutants -j 4 || status=1; \
-	signoff run signoff/kankan_frl.toml --only lock,design,bench,mutants -j 6 || status=1; \
-	signoff run signoff/frl_lane-1.4.toml --only lock,design,bench -j 4 || status=1; \
-	signoff run signoff/kankan_frl-1.4.toml --only lock,design,bench -j 6 || status=1; \
+	signoff run signoff/frl_lane-1.4.toml --only lock,design,bench,coverage,mutants -j 4 || status=1; \
+	signoff run signoff/kankan_frl-1.4.toml --only lock,design,bench,coverage,mutants -j 6 || status=1; \
 	exit $$status
 ci-place: check-place-frl_lane
 ci-equiv: equiv-frl_lane
