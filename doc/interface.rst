@@ -98,10 +98,10 @@ Registers
 ---------
 
 You write a register with a CONFIG_WRITE packet on the sideband and read it
-with a CONFIG_READ packet. Addresses are 12 bits. A write keeps data bits 35:0 and ignores the
-rest, and a read returns the register in bits 35:0 of READ_DATA with bits 47:36
-zero. A read of an unmapped address returns zero, and a write to one is
-ignored. ``config_regs`` takes at most one word every other cycle.
+with a CONFIG_READ packet. Addresses are 12 bits. A write to a link register
+keeps the register's fields and ignores every other bit, and a read returns
+the fields in bits 35:0 of READ_DATA with every other bit zero. A read of an
+unmapped address returns zero, and a write to one is ignored. ``config_regs`` takes at most one word every other cycle.
 
 Link registers exist once for each link, at base ``0x100`` (main) and
 ``0x200`` (zone-2). The link loads them at its next frame start.
@@ -142,7 +142,7 @@ Address                      Counter
 0x380 + 8k + 2               ``repl_dropped``, replacements dropped
 0x380 + 8k + 3               ``repl_used``, replacements used
 0x380 + 8k + 4               ``copy_lost``, packets not copied
-0x380 + 8k + 5               frames
+0x380 + 8k + 5               frames, frame starts (two in one cycle count one)
 0x3F0                        ``sb_bad_words``, sideband words dropped
 ============================ =================================================
 
@@ -151,6 +151,14 @@ counts every dropped decision. Under the top's contract it ends equal to the
 missing decision counter, because each character that misses its decision
 is later matched by the drop of that decision. ``osd_late`` and ``copy_lost`` take at most one
 event a link in a cycle.
+
+A count is readable at most 218 cycles after the last character of its event
+is on the ``rx_laneN_*`` pins, where a link event's character is the last of
+its column. The exceptions are the stale decision counter, which counts 4
+cycles after the late decision is on the lane's ``spl_`` pins, ``osd_late``
+and stale drops in ``repl_dropped``, which take one word or replacement a
+cycle and can trail their event, and ``sb_bad_words``, which counts at most 6
+core cycles after the word is taken on ``sb_in``.
 
 Requests that meet
 ------------------
@@ -207,8 +215,10 @@ or accepts either outcome.
      - Both take place. A link sees only the words of whole packets.
    * - Destination queue
      - a packet sent without credit
-     - The packet and its later words are dropped, and the credits spent on
-       them are lost until the next RESTART.
+     - The word that finds the queue full and every later word of its packet
+       are dropped. The places of its words that were queued are returned by
+       the rollback, and the credits spent on the others are lost until the
+       next RESTART.
    * - Destination queue
      - either reset and an open packet
      - The queue rolls back to its last whole packet, and the dropped words

@@ -348,8 +348,9 @@ link is unlocked, arriving characters are discarded until an SR or SSB is at
 a FIFO's head. When all four heads hold the same SR or SSB and the skew is at
 most four characters (the first lane's control character has been followed
 by at most four more characters on that lane when the last lane's arrives),
-the link locks and pops that column. Otherwise the alignment fails, it is
-counted, and the heads are discarded. Locked, a column (one character from
+the link locks and pops that column. An alignment is judged when all four
+heads hold an SR or SSB. One that does not lock fails, is counted, and its
+heads are discarded. Locked, a column (one character from
 each lane) is popped when all four FIFOs hold one, two columns a cycle at
 most.
 
@@ -388,7 +389,10 @@ Bits      Header field
 Reserved types and all their payload pass untouched. An audio sample packet
 has at most 4 payload columns. The source sends at most two audio sample
 packets back to back, at least 16 other columns before the next, and at most
-three in any 128 payload columns.
+three in any 128 payload columns. A packet cut short by an SR or SSB column
+loses its copy and its replacement as one cut by a hold does. An audio header
+in the same parser cycle as that column passes unchanged, and its replacement
+is dropped as stale.
 
 Hold on a damaged codeword
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -474,7 +478,8 @@ current frame for a pixel beyond ``win_x1`` can never be used. With overlay
 enabled, a word in play whose next unused index is of the current frame and
 beyond ``win_x1`` is therefore dropped as late at once, without waiting for a
 unit or a video header. Its pixel is counted in the format of the last video
-packet parsed. The words that a run has left past the window's right edge are
+packet parsed. With overlay disabled no unit takes an index, and index words
+are dropped only as late, when a video header is past them. The words that a run has left past the window's right edge are
 dropped in this way while the rest of the line passes, at one word every two
 cycles or faster, and never take a word of the next line. The next line's
 words are used from its first unit inside the window, whatever pixel the
@@ -547,7 +552,9 @@ of the following hold:
   no later than h - 20.
 * every replacement ahead of it in the queue or in a slot is stale by
   h - 20, or is used by an earlier packet sent within the source's spacing of
-  audio packets (Packets).
+  audio packets (Packets). A replacement that became stale while replacement
+  was disabled counts as stale from the cycle in which the frame start that
+  enables replacement reaches stage 5.
 
 This covers the worst case of a full queue, with both slots holding stale
 replacements of four words and the queue holding seven stale replacements of
@@ -641,8 +648,9 @@ Type   Name           Header word fields (bits 63:60 hold the type)
 
 The following words are dropped and counted in ``sb_bad_words``, each dropped
 word once: a header of another type, a word with ``sb_in_first`` low that does
-not continue a packet, a REPLACE with length 0 or more than 8, and an OSD
-header with no index words. A packet cut short by a new header counts once.
+not continue a packet, a REPLACE with length 0 or more than 8, an OSD
+header with no index words, and a word that finds its queue full, with each
+later word of its packet. A packet cut short by a new header counts once.
 Stray words need no credit.
 
 Destination queues and credits
@@ -665,9 +673,10 @@ The processor keeps a credit count for each queue and sends a word only
 against a credit. ``sideband_tx`` returns freed places as CREDIT words. The
 increment for a queue is the words popped plus the words dropped by a
 rollback, sent a cycle later, and the accumulators restart at zero after each
-reset and after each CREDIT word. A packet sent without credit overflows its
-queue, so that packet and its later words are dropped. Credits spent on words
-that were never queued are lost until the next RESTART.
+reset and after each CREDIT word. A word taken on ``sb_in`` is counted in its
+queue at most 6 core cycles later. A packet sent without credit overflows its
+queue, so that packet is dropped from the word that finds the queue full on
+(interface, Requests that meet).
 
 sb_out packets
 ~~~~~~~~~~~~~~
@@ -686,7 +695,8 @@ Type   Name       Fields
 
 ``sb_out`` sends RESTART first, then READ_DATA, CREDIT, FRAME (main before
 zone-2), and COPY packets from the two links in turn. A COPY packet is sent
-whole, and no other word is placed inside it.
+whole, and no other word is placed inside it. A FRAME word that still waits
+when its link's next frame starts is replaced by the new one.
 
 Resets
 ------
@@ -717,7 +727,8 @@ cycle is taken. The processor replaces its credit counts with the RESTART
 values and sends a packet cut by the reset again from its header.
 
 The words of a COPY packet cut by a reset are drained inside the block until
-the link next presents a first word. The cut packet is not sent again. FRAME
+the link next presents a first word. The cut packet is not sent again, and
+it is not counted in ``copy_lost``. FRAME
 words pending at a reset are dropped. A READ_DATA waiting in ``config_regs``
 survives a sideband reset.
 
