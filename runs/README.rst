@@ -676,3 +676,14 @@ flat timing (limit 30 ps).
      - 0
      - 4,589 / 16,222
      - release-1.4.rst, signoff.csv
+   * - fixes-1.5
+     - both
+     - new layout of both levels from release 1.4's sources with ``eco/fixes_1.5_*.patch`` (not the release)
+     - partition: spare stage; top: eco stage, no sign-off run
+     - +35.6 / -144.2
+     - 0 / -89,539
+     - +9.4 / +1.0
+     - top 8,493 at global route
+     - 0 (top route)
+     - not read
+     - fixes_1.5.rst
