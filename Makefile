@@ -363,10 +363,17 @@ ci:
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
+# Both levels run side by side, each with its own log, to keep CI near its
+# time aim; each level's log is printed whole after both end.
 ci-bench: eco-source
 	status=0; \
-	signoff run signoff/frl_lane-1.4.toml --only lock,design,bench,coverage,mutants -j 4 || status=1; \
-	signoff run signoff/kankan_frl-1.4.toml --only lock,design,bench,coverage,mutants -j 6 || status=1; \
+	signoff run signoff/frl_lane-1.4.toml --only lock,design,bench,coverage,mutants -j 5 \
+		> $(BUILD)/ci-bench-frl_lane.log 2>&1 & lane=$$!; \
+	signoff run signoff/kankan_frl-1.4.toml --only lock,design,bench,coverage,mutants -j 8 \
+		> $(BUILD)/ci-bench-kankan_frl.log 2>&1 & top=$$!; \
+	wait $$lane || status=1; \
+	wait $$top || status=1; \
+	cat $(BUILD)/ci-bench-frl_lane.log $(BUILD)/ci-bench-kankan_frl.log; \
 	exit $$status
 ci-place: check-place-frl_lane
 ci-equiv: equiv-frl_lane
