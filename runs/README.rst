@@ -687,3 +687,14 @@ flat timing (limit 30 ps).
      - 0 (top route)
      - not read
      - fixes_1.5.rst
+   * - ir-1.4
+     - top
+     - release 1.4 rebuilt in the working checkout at commit d0a6e6f (both GDS byte for byte equal to release-1.4's), then the command's ``ir`` check alone
+     - drop check only: PASS, 1.29% VDD and 1.11% VSS against 2.0%; the command reported nothing failing under the pending row, which was removed
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - this table
