@@ -13,20 +13,24 @@ BUILD := build
 LEVELS := frl_lane kankan_frl
 
 # The release that make signoff and make handoff judge and hand over: release
-# 1.4, spare cell clusters on release 1.3's routed layouts (eco/spare.mk),
-# which is the lane partition's ECO on release 1.2's (eco/eco.mk). Its
-# sign-off runs are linked by level name in SIGNOFF_RUNS, which the own checks
-# read.
-SIGNOFF_RUNS := $(BUILD)/signoff-1.4
+# 1.5, a new layout of both levels from a patched copy of the sources
+# (RELEASE_PATCHES), with spare cell clusters put in after routing
+# (eco/spare.mk). rtl/ keeps its locked content. Its sign-off runs are linked
+# by level name in SIGNOFF_RUNS, which the own checks read.
+SIGNOFF_RUNS := $(BUILD)/signoff-1.5
 RELEASE_LANE := $(BUILD)/spare/frl_lane/spare
 RELEASE_TOP := $(BUILD)/spare/kankan_frl/spare
 STAGES := floorplan pdn place cts route finish eco
 
+# The release's sources: rtl/ and the tests with the fixes since the freeze applied, in order
+SRC := $(BUILD)/src
+RELEASE_PATCHES := eco/splice_owed_rtl.patch eco/splice_owed_tests.patch eco/fixes_1.5_rtl.patch eco/fixes_1.5_tests.patch
+
 # Design file, black boxes and resets of each level
-frl_lane_DESIGN := designs/frl_lane.json
+frl_lane_DESIGN := $(SRC)/designs/frl_lane.json
 frl_lane_BLACKBOXES :=
 frl_lane_RESETS := rst_core_n
-kankan_frl_DESIGN := design.json
+kankan_frl_DESIGN := $(SRC)/design.json
 kankan_frl_BLACKBOXES := frl_lane
 kankan_frl_RESETS := rst_core_n rst_sb_n
 
@@ -34,11 +38,22 @@ kankan_frl_RESETS := rst_core_n rst_sb_n
 design_sources = $(shell python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print(" ".join(["+incdir+" + i for i in d.get("inc") or []] + d["files"]))' $(1) 2>/dev/null)
 
 # Rewrite a stamp only when the content of its inputs changes, so that a stage is redone on content alone
+# The new hash goes through a file of the shell's own, since CI makes the
+# same stamp from checks that run side by side
 define stamp
 	@mkdir -p $(@D)
-	@{ sha256sum $(1); echo "$(2)"; } | sha256sum | cut -d' ' -f1 > $@.new
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "stamp: $@ changed"; fi
+	@new=$@.new.$$$$; { sha256sum $(1); echo "$(2)"; } | sha256sum | cut -d' ' -f1 > $$new; \
+	if cmp -s $$new $@; then rm -f $$new; else mv $$new $@; echo "stamp: $@ changed"; fi
 endef
+
+# Copy the sources and apply the patches, redone when a patch or a copied file changes
+.PHONY: source
+source: $(SRC)/copied
+$(SRC).stamp: FORCE
+	$(call stamp,$(RELEASE_PATCHES) scripts/eco_source.py $(shell find rtl tb model tests/cases tests/unit tests/faults designs -type f | sort) design.json,source)
+$(SRC)/copied: $(SRC).stamp
+	python3 scripts/eco_source.py --out $(SRC) $(RELEASE_PATCHES)
+	cp $< $@
 
 .PHONY: all ci synth place equiv early signoff power-sources memory-list memory-check memory-check-selftest vt-check vt-check-selftest floorplan-check check-place-frl_lane versions clean FORCE
 all: synth
@@ -105,13 +120,15 @@ define level_rules
 
 synth-$(1): $(BUILD)/$(1)/synth.v
 
-$(BUILD)/$(1)/synth.stamp: FORCE $(BUILD)/memory_list.txt
-	$$(call stamp,$($(1)_DESIGN) $(filter-out +incdir+%,$(call design_sources,$($(1)_DESIGN))) \
+# The stamp covers the level's own sources in the copy, read from its design
+# file once the copy exists, so that a change to one level leaves the other be
+$(BUILD)/$(1)/synth.stamp: FORCE $(SRC)/copied $(BUILD)/memory_list.txt
+	$$(call stamp,$$(filter-out +incdir+%,$$(call design_sources,$($(1)_DESIGN))) $($(1)_DESIGN) \
 		constraints/$(1).func.sdc tools/synth.tcl tools/tools.mk $(BUILD)/memory_list.txt,$($(1)_BLACKBOXES))
 
 $(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/synth.stamp $(BUILD)/memory_list.txt
 	@echo "synth: $(1) from $($(1)_DESIGN)"
-	@printf '%s\n' $(call design_sources,$($(1)_DESIGN)) > $(BUILD)/$(1)/rtl.f
+	@printf '%s\n' $$(call design_sources,$($(1)_DESIGN)) > $(BUILD)/$(1)/rtl.f
 	LEVEL=$(1) TOP=$(1) BUILD_DIR=$(BUILD)/$(1) RTL_LIST=$(BUILD)/$(1)/rtl.f \
 	SDC_FUNC=constraints/$(1).func.sdc MEMORY_LIST=$(BUILD)/memory_list.txt \
 	BLACKBOXES="$($(1)_BLACKBOXES)" RESETS="$($(1)_RESETS)" THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
@@ -184,7 +201,7 @@ synth-spc2: $(BUILD)/memory_list.txt
 	mkdir -p $(SPC2)
 	cp -r rtl $(SPC2)/rtl
 	patch -p1 -d $(SPC2) < $(SPC2_PATCH)
-	printf '%s\n' $(patsubst rtl/%,$(SPC2)/rtl/%,$(patsubst rtl/frl_lane.sv,rtl/character_fifo.sv rtl/frl_lane.sv,$(call design_sources,$(frl_lane_DESIGN)))) > $(SPC2)/rtl.f
+	printf '%s\n' $(patsubst rtl/%,$(SPC2)/rtl/%,$(patsubst rtl/frl_lane.sv,rtl/character_fifo.sv rtl/frl_lane.sv,$(call design_sources,designs/frl_lane.json))) > $(SPC2)/rtl.f
 	@echo "synth-spc2: frl_lane from the patched copy in $(SPC2)"
 	LEVEL=frl_lane TOP=frl_lane BUILD_DIR=$(SPC2) RTL_LIST=$(SPC2)/rtl.f \
 	SDC_FUNC=constraints/frl_lane.func.sdc MEMORY_LIST=$(BUILD)/memory_list.txt \
@@ -209,46 +226,28 @@ equiv-frl_lane: $(BUILD)/frl_lane/place.v $(BUILD)/memory_list.txt
 
 # Early sign-off: the partition on its placed layout, the top on its netlist
 early-frl_lane: $(BUILD)/frl_lane/place.odb
-	signoff run signoff/frl_lane.toml --early $(BUILD)/frl_lane/place.def
+	signoff run signoff/frl_lane-1.5.toml --early $(BUILD)/frl_lane/place.def
 early-kankan_frl: $(BUILD)/kankan_frl/synth.v
-	signoff run signoff/kankan_frl.toml --early $(BUILD)/kankan_frl/synth.v
+	signoff run signoff/kankan_frl-1.5.toml --early $(BUILD)/kankan_frl/synth.v
 early: early-frl_lane early-kankan_frl
 
 # Feed points of the bumps on the top's M9 straps, for the drop analysis
 power-sources: $(BUILD)/kankan_frl/pdn.odb
 	python3 scripts/power_sources.py $(BUILD)/kankan_frl/pdn.def signoff/kankan_frl.power.toml
 
-# Whole sign-off of release 1.2, partition first; SIGNOFF_FLAGS passes options such as
-# --record (write the figures to runs/signoff.csv) or -j (cores)
+# Whole sign-off of the release, partition first, then the own checks; SIGNOFF_FLAGS passes
+# options such as --record (write the figures to runs/signoff.csv) or -j (cores)
 SIGNOFF_FLAGS ?=
-signoff-frl_lane: $(BUILD)/frl_lane/finish.odb
-	signoff run signoff/frl_lane.toml $(SIGNOFF_FLAGS)
-signoff-kankan_frl: $(BUILD)/kankan_frl/$(FINAL_kankan_frl).odb power-sources
-	signoff run signoff/kankan_frl.toml $(SIGNOFF_FLAGS)
-signoff-1.2:
-	status=0; \
-	$(MAKE) --no-print-directory signoff-frl_lane || status=1; \
-	$(MAKE) --no-print-directory signoff-kankan_frl || status=1; \
-	exit $$status
-
-# Whole sign-off of release 1.3, which rebuilds release 1.2's layouts and runs the ECO first
-signoff-1.3:
-	status=0; \
-	$(MAKE) --no-print-directory signoff-frl_lane-1.3 || status=1; \
-	$(MAKE) --no-print-directory signoff-kankan_frl-1.3 || status=1; \
-	exit $$status
-
-# Whole sign-off of release 1.4, which rebuilds release 1.2's layouts and runs release 1.3's ECO and the spare stages first
 signoff:
 	status=0; \
-	$(MAKE) --no-print-directory signoff-frl_lane-1.4 || status=1; \
-	$(MAKE) --no-print-directory signoff-kankan_frl-1.4 || status=1; \
+	$(MAKE) --no-print-directory signoff-frl_lane-1.5 || status=1; \
+	$(MAKE) --no-print-directory signoff-kankan_frl-1.5 || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 
 # The project's own sign-off checks, each run even after another fails, with a log each in build/own
 OWN_CHECKS := four-state four-state-netlist flat-timing-selftest flat-timing port-register-skew scan-shift \
-	floorplan-check pin-check-1.4 spare-check memory-check-selftest memory-check vt-check-selftest vt-check ir-spread-selftest ir-spread
+	floorplan-check pin-check-1.5 spare-check memory-check-selftest memory-check vt-check-selftest vt-check ir-spread-selftest ir-spread
 OWN := $(BUILD)/own
 .PHONY: own-checks $(OWN_CHECKS)
 own-checks:
@@ -339,17 +338,43 @@ ir-spread-selftest:
 	PLATFORM_DIR=$(PLATFORM_DIR) python3 scripts/ir_spread.py --self-test $(IR_SPREAD_ARGS) --build $(BUILD)/ir_spread/selftest
 
 # Four-state run after reset, its bad case first, then on the routed netlists
-four-state:
-	python3 scripts/four_state.py --self-test --simulator "$(FOUR_STATE)" --build $(BUILD)/four_state
-four-state-netlist: $(RELEASE_LANE).odb $(RELEASE_TOP).odb
-	python3 scripts/four_state.py --netlist --simulator "$(FOUR_STATE)" --build $(BUILD)/four_state \
+four-state: $(SRC)/copied
+	python3 scripts/four_state.py --self-test --simulator "$(FOUR_STATE)" --build $(BUILD)/four_state --source $(SRC)
+four-state-netlist: $(SRC)/copied $(RELEASE_LANE).odb $(RELEASE_TOP).odb
+	python3 scripts/four_state.py --netlist --simulator "$(FOUR_STATE)" --build $(BUILD)/four_state --source $(SRC) \
 		--top-netlist $(RELEASE_TOP).v --partition-netlist $(RELEASE_LANE).v
+
+# The fixes' cases on release 1.4's RTL, one run each, which must all fail there
+# The copy takes release 1.4's patches and the fixes' test patch alone. Case
+# pause_whole, whose packets release 1.4 also replaces whole, is not one of them.
+CASES_14 := $(BUILD)/cases-1.4
+FIX_CASES := lock_full_rate lock_backlog lock_after_mixed table_reuse osd_sampling_change osd_edge_slot1 \
+	pause_in_packet
+.PHONY: cases-1.4
+cases-1.4:
+	python3 scripts/eco_source.py --out $(CASES_14)/src eco/splice_owed_rtl.patch eco/splice_owed_tests.patch eco/fixes_1.5_tests.patch
+	python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); d["bench"]["plusargs"] = ["+test=" + c for c in sys.argv[2:]]; \
+		json.dump(d, open(sys.argv[1], "w"), indent=2)' $(CASES_14)/src/design.json $(FIX_CASES)
+	-signoff run signoff/kankan_frl-1.5.toml -D src=$(CASES_14)/src --only design,bench -j 4 --out $(CASES_14)/run \
+		> $(CASES_14)/run.log 2>&1
+	@status=0; \
+	grep -q '^PASS  design' $(CASES_14)/run.log || { echo "cases-1.4: FAIL, the design check did not pass, see $(CASES_14)/run.log"; status=1; }; \
+	for case in $(FIX_CASES); do \
+		if grep -q "^ *fail run/test=$$case: BENCH FAIL" $(CASES_14)/run.log; then \
+			echo "cases-1.4: $$case fails on release 1.4's RTL, as it must"; \
+		else \
+			echo "cases-1.4: FAIL, $$case did not fail on release 1.4's RTL, see $(CASES_14)/run.log"; status=1; \
+		fi; \
+	done; \
+	exit $$status
 
 # Landing checks, each run even after another fails; the bench runs beside the flow
 CI_CHECKS := ci-place ci-equiv ci-early ci-floorplan ci-netlists ci-four-state
 .PHONY: ci-bench $(CI_CHECKS)
+# The source copy is made first, since the checks that follow start side by side
 ci:
 	@mkdir -p $(BUILD)
+	@$(MAKE) --no-print-directory source
 	@echo "ci: ci-bench in the background, log in $(BUILD)/ci-bench.log"
 	@$(MAKE) --no-print-directory ci-bench > $(BUILD)/ci-bench.log 2>&1 & bench=$$!; \
 	passed=0; failed=0; \
@@ -365,11 +390,11 @@ ci:
 
 # Both levels run side by side, each with its own log, to keep CI near its
 # time aim; each level's log is printed whole after both end.
-ci-bench: eco-source
+ci-bench: $(SRC)/copied
 	status=0; \
-	signoff run signoff/frl_lane-1.4.toml --only lock,design,bench,coverage,mutants -j 5 \
+	signoff run signoff/frl_lane-1.5.toml --only lock,design,bench,coverage,mutants -j 5 \
 		> $(BUILD)/ci-bench-frl_lane.log 2>&1 & lane=$$!; \
-	signoff run signoff/kankan_frl-1.4.toml --only lock,design,bench,coverage,mutants -j 8 \
+	signoff run signoff/kankan_frl-1.5.toml --only lock,design,bench,coverage,mutants -j 8 \
 		> $(BUILD)/ci-bench-kankan_frl.log 2>&1 & top=$$!; \
 	wait $$lane || status=1; \
 	wait $$top || status=1; \
@@ -384,8 +409,7 @@ ci-four-state: four-state
 ci-netlists: synth
 	$(MAKE) --no-print-directory memory-check memory-check-selftest vt-check vt-check-selftest
 
-# Hand-off of both levels from their final layouts
-HANDOFF ?= $(BUILD)/handoff
+# Views and hand-off files of both levels
 VIEW_CORNERS := SS TT FF
 view_names = $(1).lef $(foreach corner,$(VIEW_CORNERS),$(1)_$(corner).lib)
 VIEWS := $(foreach level,$(LEVELS),$(call view_names,$(level)))
@@ -393,7 +417,6 @@ HANDOFF_FILES := $(VIEWS) \
 	$(foreach level,$(LEVELS),$(level).gds $(level).v $(level).pg.v $(level).func.sdc $(level).shift.sdc \
 		$(foreach corner,$(VIEW_CORNERS),$(level)_$(corner).spef)) \
 	integration.rst rebank.rst
-.PHONY: handoff-1.2 handoff-views views
 
 # The partition's abstract and timing models come from its finish stage, which the top is built on
 $(BUILD)/frl_lane/frl_lane.lef $(foreach corner,$(VIEW_CORNERS),$(BUILD)/frl_lane/frl_lane_$(corner).lib): $(BUILD)/frl_lane/$(FINAL_frl_lane).odb
@@ -419,61 +442,13 @@ define mark_view
 	@mkdir -p $(@D)
 	{ echo '$(1) Generated by make views: $(3). Do not edit.$(2)'; sed '1{/generated-by:/d}' $<; } > $@
 endef
-$(HANDOFF)/frl_lane.lef: $(BUILD)/frl_lane/frl_lane.lef
-	$(call mark_view,#,,frl_lane abstract by write_block_views in flow/common/setup.tcl from the finish stage)
-$(HANDOFF)/frl_lane_%.lib: $(BUILD)/frl_lane/frl_lane_%.lib
-	$(call mark_view,/*, */,frl_lane $* timing model by flow/common/timing_view.tcl from the finish stage)
-$(HANDOFF)/kankan_frl.lef: $(BUILD)/kankan_frl/kankan_frl.lef
-	$(call mark_view,#,,kankan_frl abstract by scripts/abstract_lef.tcl from the eco stage)
-$(HANDOFF)/kankan_frl_%.lib: $(BUILD)/kankan_frl/kankan_frl_%.lib
-	$(call mark_view,/*, */,kankan_frl $* timing model by flow/common/timing_view.tcl from the eco stage)
-
-# Abstracts and timing models of both levels, which the sign-off runs compare with views/
-handoff-views: $(addprefix $(HANDOFF)/,$(VIEWS))
-signoff-frl_lane: $(addprefix $(HANDOFF)/,$(call view_names,frl_lane))
-signoff-kankan_frl: $(addprefix $(HANDOFF)/,$(call view_names,kankan_frl))
-
-# Renew the committed views from the ones just built
-VIEWS_DIR ?= views
-views: handoff-views
-	@mkdir -p $(VIEWS_DIR)
-	cp $(addprefix $(HANDOFF)/,$(VIEWS)) $(VIEWS_DIR)/
-	@echo "views: copied $(words $(VIEWS)) views into $(VIEWS_DIR)"
 
 # The hand-off reads each level's sign-off run and never starts one, and its
 # manifest holds each GDS to the one that run judged
 $(BUILD)/signoff/%/report.json:
 	@echo "handoff: no finished sign-off run of $* in $(@D), run make signoff-$* first"; exit 1
 
-# Layout, sign-off netlists and parasitics, and constraints of each level
-define handoff_rules
-$(HANDOFF)/$(1).gds: $(BUILD)/$(1)/$(FINAL_$(1)).odb
-	@mkdir -p $$(@D)
-	cp $(BUILD)/$(1)/$(1).gds $$@
-$(HANDOFF)/$(1).v: $(BUILD)/signoff/$(1)/report.json
-	@mkdir -p $$(@D)
-	cp $(BUILD)/signoff/$(1)/layout/final.v $$@
-$(HANDOFF)/$(1).pg.v: $(BUILD)/signoff/$(1)/report.json
-	@mkdir -p $$(@D)
-	cp $(BUILD)/signoff/$(1)/layout/final.pg.v $$@
-$(HANDOFF)/$(1)_%.spef: $(BUILD)/signoff/$(1)/report.json
-	@mkdir -p $$(@D)
-	cp $(BUILD)/signoff/$(1)/parasitics/$$*.spef $$@
-endef
-$(foreach level,$(LEVELS),$(eval $(call handoff_rules,$(level))))
-$(HANDOFF)/%.sdc: constraints/%.sdc
-	@mkdir -p $(@D)
-	cp $< $@
-$(HANDOFF)/%.rst: doc/%.rst
-	@mkdir -p $(@D)
-	cp $< $@
-
-# Whole hand-off of release 1.2, with a manifest of every file
-handoff-1.2: $(addprefix $(HANDOFF)/,$(HANDOFF_FILES))
-	@echo "handoff: $(words $(HANDOFF_FILES)) files in $(HANDOFF)"
-	python3 scripts/handoff_manifest.py --signoff $(BUILD)/signoff $(HANDOFF)/MANIFEST.txt $(addprefix $(HANDOFF)/,$(HANDOFF_FILES))
-
-# Pictures of release 1.4: both routed levels, each with its spare clusters
+# Pictures of release 1.5: both routed levels, each with its spare clusters
 # marked, the top's placement density, and its merged GDS with the partitions inside
 IMAGES := doc/images
 .PHONY: pictures
@@ -495,12 +470,9 @@ versions:
 	@$(TOOL_VERSIONS)
 
 clean:
-	rm -rf $(BUILD)/frl_lane $(BUILD)/kankan_frl $(BUILD)/eco $(BUILD)/memory_list.*
+	rm -rf $(BUILD)/frl_lane $(BUILD)/kankan_frl $(BUILD)/spare $(BUILD)/src $(BUILD)/memory_list.*
 
 FORCE:
 
-# Release 1.3
-include eco/eco.mk
-
-# Release 1.4
+# Spare cells on both routed levels, their checks, sign-off and hand-off
 include eco/spare.mk

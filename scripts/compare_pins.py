@@ -13,6 +13,7 @@ REFERENCE = os.path.join(ROOT, "tests", "cases", "pins_1.1", "kankan_frl.pins")
 BAD_CASE = os.path.join(ROOT, "tests", "cases", "lane_order_bad", "kankan_frl.lef")
 NAMED_BLOCKS = ("SITE", "LAYER", "VIA", "VIARULE", "NONDEFAULTRULE")
 KEYWORD_BLOCKS = ("UNITS", "PROPERTYDEFINITIONS", "SPACING", "MAXVIASTACK")
+SUPPLIES = ("VDD", "VSS")
 
 
 class Unreadable(Exception):
@@ -318,11 +319,40 @@ def compare(reference, abstract):
     return problems
 
 
-def report(problems, reference_path, abstract_path, count):
+def grow(reference, size):
+    """The reference's signal pins carried with the north and east edges onto a larger outline."""
+    width, height = reference["size"]
+    dx, dy = size[0] - width, size[1] - height
+    pins = {}
+    for name, pin in reference["pins"].items():
+        if name in SUPPLIES:
+            continue
+        shapes = []
+        for layer, kind, values in pin["shapes"]:
+            shift_x = dx if max(values[0::2]) == width else Decimal(0)
+            shift_y = dy if max(values[1::2]) == height else Decimal(0)
+            moved = tuple(value + (shift_x if index % 2 == 0 else shift_y) for index, value in enumerate(values))
+            shapes.append((layer, kind, tuple(number(text_of(value)) for value in moved)))
+        pins[name] = {"direction": pin["direction"], "shapes": sorted(shapes, key=shape_key)}
+    print(f"compare_pins: reference grown by {text_of(dx)} x {text_of(dy)} um, north and east pins moved with "
+          f"their edges, supply pins left out")
+    return {"name": reference["name"], "size": size, "pins": pins}
+
+
+def signal_pins(macro):
+    return {"name": macro["name"], "size": macro["size"],
+            "pins": {name: pin for name, pin in macro["pins"].items() if name not in SUPPLIES}}
+
+
+def report(problems, reference_path, abstract_path, count, grown=False):
     for _, line in problems:
         print(f"  {line}")
     if not problems:
-        print(f"compare_pins: pass, {abstract_path} has the {count} pins and the size of {reference_path}")
+        if grown:
+            print(f"compare_pins: pass, {abstract_path} has the {count} signal pins of {reference_path}, "
+                  f"north and east pins moved with the grown outline")
+        else:
+            print(f"compare_pins: pass, {abstract_path} has the {count} pins and the size of {reference_path}")
         return 0
     kinds = {}
     for kind, _ in problems:
@@ -361,6 +391,24 @@ def self_test(reference_path):
         return 1
     print(f"compare_pins: self-test passed, the release 1.0 abstract failed with all {len(transmit)} "
           f"transmit pins moved and the VSS strap missing, among {len(problems)} differences")
+
+    # A grown outline takes the north and east pins along, and still catches release 1.0
+    size = (reference["size"][0] + Decimal("9.18"), reference["size"][1] + Decimal("10.8"))
+    grown = grow(reference, size)
+    if compare(grown, signal_pins(grown)):
+        print("compare_pins: FAIL, a grown reference does not compare equal to itself")
+        return 1
+    moved_pins = sum(1 for name, pin in grown["pins"].items() if pin["shapes"] != reference["pins"][name]["shapes"])
+    if moved_pins == 0:
+        print("compare_pins: FAIL, growing the outline moved no pin")
+        return 1
+    bad_grown = grow(bad, size)
+    bad_problems = compare(grown, signal_pins(bad_grown))
+    if not any(kind == "moved" and "tx_lane" in line for kind, line in bad_problems):
+        print("compare_pins: FAIL, the release 1.0 abstract grown alike was not caught")
+        return 1
+    print(f"compare_pins: self-test passed with a grown outline, {moved_pins} pins moved with their edges and "
+          f"release 1.0 still caught ({len(bad_problems)} differences)")
     return 0
 
 
@@ -373,6 +421,8 @@ def main():
     parser.add_argument("--origin", help="where the abstract of --write comes from, for the first line")
     parser.add_argument("--macro", help="macro to read when a LEF holds several")
     parser.add_argument("--self-test", action="store_true", help="check that release 1.0's abstract fails")
+    parser.add_argument("--grown", action="store_true",
+                        help="allow a larger outline: north and east pins move with their edges, supplies are not compared")
     args = parser.parse_args()
     try:
         if args.self_test:
@@ -386,7 +436,13 @@ def main():
             parser.error("give a reference and an abstract")
         reference = read_abstract(args.files[0], args.macro)
         abstract = read_abstract(args.files[1], args.macro)
-        return report(compare(reference, abstract), args.files[0], args.files[1], len(abstract["pins"]))
+        if args.grown:
+            if any(new < old for old, new in zip(reference["size"], abstract["size"])):
+                print("compare_pins: FAIL, the outline shrank, which --grown does not allow")
+                return 1
+            reference = grow(reference, abstract["size"])
+            abstract = signal_pins(abstract)
+        return report(compare(reference, abstract), args.files[0], args.files[1], len(abstract["pins"]), args.grown)
     except (Unreadable, OSError) as error:
         print(f"compare_pins: FAIL, cannot compare: {error}")
         return 2

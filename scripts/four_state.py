@@ -15,6 +15,7 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 BENCH = "tb/four_state_tb.sv"
 BENCH_TOP = "four_state_tb"
 BAD_CASE = "tests/cases/four_state_bad"
+SOURCE = ROOT
 KIT_CELL = re.compile(r"\b(\w+_ASAP7_75t_[RLS])\b")
 
 
@@ -52,19 +53,25 @@ def kit_models(sources):
     return models
 
 
+def moved(path):
+    """Return a design file's path inside its source folder, without the copy's prefix."""
+    prefix = os.path.relpath(SOURCE, ROOT) + "/"
+    return path[len(prefix):] if prefix != "./" and path.startswith(prefix) else path
+
+
 def write_file_list(rtl_root, build, name):
     """Write the sources of the top, the SRAM model, the kit cells and the bench."""
-    with open(os.path.join(ROOT, "design.json")) as handle:
+    with open(os.path.join(SOURCE, "design.json")) as handle:
         design = json.load(handle)
-    sources = [os.path.join(rtl_root, path) for path in design["files"]]
-    macro_models = [os.path.join(ROOT, path) for path in design["bench"]["files"] if path.startswith("tb/macro/")]
+    sources = [os.path.join(rtl_root, moved(path)) for path in design["files"]]
+    macro_models = [os.path.join(ROOT, path) for path in design["bench"]["files"] if moved(path).startswith("tb/macro/")]
     if not macro_models:
         raise SystemExit("four-state: design.json names no SRAM model under tb/macro/")
-    for path in sources + macro_models + [os.path.join(ROOT, BENCH)]:
+    for path in sources + macro_models + [os.path.join(SOURCE, BENCH)]:
         if not os.path.isfile(path):
             raise SystemExit(f"four-state: missing source {path}")
     lines = [f"+incdir+{os.path.join(rtl_root, path)}" for path in design.get("inc") or []]
-    lines += sources + macro_models + kit_models(sources) + [os.path.join(ROOT, BENCH)]
+    lines += sources + macro_models + kit_models(sources) + [os.path.join(SOURCE, BENCH)]
 
     os.makedirs(build, exist_ok=True)
     file_list = os.path.join(build, name + ".f")
@@ -119,10 +126,10 @@ def write_netlist_list(build, netlists):
         for cell in physical:
             handle.write(f"module {cell};\nendmodule\n")
 
-    with open(os.path.join(ROOT, "design.json")) as handle:
+    with open(os.path.join(SOURCE, "design.json")) as handle:
         design = json.load(handle)
-    macro_models = [os.path.join(ROOT, path) for path in design["bench"]["files"] if path.startswith("tb/macro/")]
-    lines = ["+define+NETLIST", stub_path] + models + macro_models + netlists + [os.path.join(ROOT, BENCH)]
+    macro_models = [os.path.join(ROOT, path) for path in design["bench"]["files"] if moved(path).startswith("tb/macro/")]
+    lines = ["+define+NETLIST", stub_path] + models + macro_models + netlists + [os.path.join(SOURCE, BENCH)]
     file_list = os.path.join(build, "netlist.f")
     with open(file_list, "w") as handle:
         handle.write("\n".join(lines) + "\n")
@@ -159,7 +166,7 @@ def simulate(simulator, file_list, seed, run_dir, label):
 
 
 def run_design(simulator, build, seed):
-    file_list = write_file_list(ROOT, build, "design")
+    file_list = write_file_list(SOURCE, build, "design")
     passed, _ = simulate(simulator, file_list, seed, os.path.join(build, "design"), "design")
     return passed
 
@@ -179,7 +186,7 @@ def run_bad_case(simulator, build, seed):
     copy_root = os.path.join(build, "bad_rtl")
     if os.path.isdir(copy_root):
         shutil.rmtree(copy_root)
-    shutil.copytree(os.path.join(ROOT, "rtl"), os.path.join(copy_root, "rtl"))
+    shutil.copytree(os.path.join(SOURCE, "rtl"), os.path.join(copy_root, "rtl"))
 
     # apply each patch to the copy, never to the checkout
     for name in patches:
@@ -207,8 +214,12 @@ def main():
                         help="netlist of the top (default build/kankan_frl/eco.v, after the sign-off ECO round)")
     parser.add_argument("--partition-netlist", default=os.path.join(ROOT, "build", "frl_lane", "finish.v"),
                         help="netlist of the lane partition (default build/frl_lane/finish.v)")
+    parser.add_argument("--source", default=ROOT,
+                        help="folder of the release's design.json and rtl/, such as a patched copy (default the checkout)")
     args = parser.parse_args()
     build = os.path.abspath(args.build)
+    global SOURCE
+    SOURCE = os.path.abspath(args.source)
 
     if args.netlist:
         netlists = [os.path.abspath(args.partition_netlist), os.path.abspath(args.top_netlist)]

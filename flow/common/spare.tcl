@@ -5,8 +5,9 @@ set start_dir [env_or START_DIR build/$level]
 set start     [env_or START eco]
 set plan      [env_or PLAN $build_dir/plan.tcl]
 
-# Margins below which the layout is not handed on: the setup figure that
-# sign-off gave the release less 5 ps, and the hold margin of its ECO round
+# Margins below which the layout is not handed on: the setup slack of the
+# routed layout less 5 ps, which make passes, and the hold margin of the ECO
+# round
 set spare_setup_margin [env_or SETUP_MARGIN 27]
 set spare_hold_margin  [env_or HOLD_MARGIN 8]
 

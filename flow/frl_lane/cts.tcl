@@ -25,11 +25,33 @@ set_wire_rc -clock -layer M5
 clock_tree_synthesis -root_buf $clock_root -buf_list $clock_buffers {*}$cts_args
 set_propagated_clock [all_clocks]
 
+# tell whether a clock net is reached from the clock port through buffers
+# alone, walking up the tree, since a gated clock has a tree of its own below
+# its gate
+proc ungated_clock {net} {
+  for {set depth 0} {$depth < 40} {incr depth} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return [expr {[llength [$net getBTerms]] > 0}]
+    }
+    set master [[$driver getInst] getMaster]
+    if {![string match BUF* [$master getName]] && ![string match INV* [$master getName]]} {
+      return 0
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+    if {$net eq "NULL"} {
+      return 0
+    }
+  }
+  return 0
+}
+
 # give each SRAM a leaf of its own beside its clock pins
 # The two clock pins load a leaf with 50 fF at the top of the macro, so hung
 # on a register leaf they slowed its edges past the slew limit. A copy of the
-# nearest ungated leaf buffer, on the same parent net, keeps the macro
-# clocked with the registers that feed it.
+# nearest leaf buffer of the ungated tree, on the same parent net, keeps the
+# macro clocked with the registers that feed it. A leaf below a clock gate is
+# passed over, since the macro would then see that gate's clock.
 set srams {}
 foreach iterm $sram_clocks {
   set sram [$iterm getInst]
@@ -47,8 +69,9 @@ foreach sram $srams {
     if {![string match SDFH* [[$inst getMaster] getName]]} {
       continue
     }
-    set driver [[[$inst findITerm CLK] getNet] getFirstOutput]
-    if {$driver eq "NULL" || [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+    set clock_net [[$inst findITerm CLK] getNet]
+    set driver [$clock_net getFirstOutput]
+    if {$driver eq "NULL" || ![ungated_clock $clock_net]} {
       continue
     }
     lassign [$inst getLocation] fx fy

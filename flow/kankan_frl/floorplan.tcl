@@ -40,9 +40,9 @@ puts [format "floorplan: top cells with scan %.0f um2, partition %.3f x %.3f um"
 # lay out columns and rows: strips west and east, a channel below every row,
 # and the band above row 0 for the top's own cells, since the strips and
 # channels mostly hold edge registers, bus registers and buffers
-# The band keeps release 1.1's height, so that the outline and the pins on
-# the north edge stay where they were, and its planned utilization is
-# reported instead.
+# The band's height and the strips are set, not derived, so that the outline
+# and the pins stay put from run to run, and the band's planned utilization
+# is reported instead.
 set row_height 0.27
 set site_width 0.054
 set core_width [expr {$site_width * ceil((2 * $edge_strip + 2 * $lane_width + $column_gap) / $site_width)}]
@@ -117,17 +117,35 @@ set_io_pin_constraint -pin_names $north -region top:*
 set_io_pin_constraint -pin_names [get_ports {scan_* test_mode}] -region bottom:*
 place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
 
-# put every signal pin where release 1.1's abstract has it
+# put every signal pin where release 1.1's abstract has it along its edge
 # The pin placer follows the netlist, and release 1.2's moved 647 pins within
 # their regions, so each pin now takes its shape from the list of release
-# 1.1's pins, and a port that the list lacks stops the floorplan.
+# 1.1's pins, and a port that the list lacks stops the floorplan. Pins on the
+# north and east edges move with those edges where the outline has grown.
 set listed {}
 set file [open $pin_places]
 foreach line [split [read $file] \n] {
+  if {[lindex $line 0] eq "MACRO"} {
+    set listed_width [lindex $line 3]
+    set listed_height [lindex $line 5]
+    set shift_x [expr {$die_width - $listed_width}]
+    set shift_y [expr {$die_height - $listed_height}]
+    puts [format "floorplan: pins listed for a %.3f x %.3f um die, east pins move %.3f um, north pins %.3f um" \
+      $listed_width $listed_height $shift_x $shift_y]
+    continue
+  }
   if {[lindex $line 0] ne "PIN" || [lindex $line 1] in {VDD VSS}} {
     continue
   }
   lassign $line - name direction layer - left bottom right top
+  if {abs($right - $listed_width) < 0.01} {
+    set left [expr {$left + $shift_x}]
+    set right [expr {$right + $shift_x}]
+  }
+  if {abs($top - $listed_height) < 0.01} {
+    set bottom [expr {$bottom + $shift_y}]
+    set top [expr {$top + $shift_y}]
+  }
   place_pin -pin_name $name -layer $layer -location [list [expr {($left + $right) / 2.0}] [expr {($bottom + $top) / 2.0}]] \
     -pin_size [list [expr {$right - $left}] [expr {$top - $bottom}]]
   lappend listed $name
