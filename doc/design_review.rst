@@ -400,3 +400,133 @@ the core clock's tree (cluster c000), where the nearest clock nets are the
 port registers' tree, so a fix flop there joins the port-register skew
 limit. Two partition and twelve top tie nets are routed partly on M5 or M6,
 so a fix that frees a pin there cuts a wire above M4.
+
+Review of the release 1.5 fixes
+-------------------------------
+
+The plan's text for the six fixes of release 1.5 (deskew and lock, the error
+table's lookups, the OSD match and whole audio replacement) was reviewed
+before its layout in the same way, by working cases through the changed
+sections and recomputing their bounds. The figures of the failing cases are
+the reviewed plan's (a decision loop of 8 cycles and a deadline of 21).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 34 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 13
+     - A codeword with one character before a long pause of its lane, then
+       eight codewords cut by SR: the allocation count reaches eight between
+       read A's first and later characters, so the first character leaves
+       corrected and the rest as received, while the plan said the codeword
+       would be late.
+     - high
+     - None in the design. Only framing errors bring an entry round while
+       read B has yet to pass its holder, and the interface leaves the
+       earlier codeword's outcome free, so the specification now states
+       that such a codeword can leave partly corrected. A busy bit per entry
+       would move the loss to the later codeword, which the interface
+       promises to correct.
+     - not tested (outcome free), listed as a weakness
+   * - 14
+     - At 12 Gbps with four characters of skew, a four-column audio packet
+       that spans a codeword's five parity columns spans about 19 cycles
+       against the gate's 13, so about 4% of such packets pass unchanged.
+     - high
+     - ``D_B`` 216, ``SPLICE_DEADLINE`` 29, a splice queue of 48 and ``L``
+       230, the requirements' bound. With a register after the gate
+       (``TOP_LOOP`` 9) the wait limit is 20 cycles. The header's own wait
+       no longer releases a held packet, since its mask is zero.
+     - run ``replace_across_parity`` (waits up to 19, fails with a limit of
+       13), run ``pause_after_header``
+   * - 15
+     - A mixed column popped with the next sync column already in the FIFOs
+       and a standing backlog: no alignment was judged for the sync column,
+       the leading FIFO overflowed, and the link stayed unlocked for a super
+       block.
+     - medium
+     - An alignment is judged at the end of the cycle that drops lock when
+       all four lanes hold a sync character, and the next cycle does not
+       overflow when all four are at the heads.
+     - run ``lock_after_backlog``
+   * - 16
+     - A held packet cut by a hold or a sync column: the Hold and Packet gate
+       sections gave different copy and replacement counts.
+     - medium
+     - A cut packet's copy is lost and counted in ``copy_lost``, and its
+       replacement is counted in ``repl_dropped``. The gate's COPY sentence
+       applies only to packets released by the wait or an overflow.
+     - link unit bench (hold case); not at the top, whose model refuses cut
+       copied packets
+   * - 17
+     - Two audio headers back to back, the second in the parser cycle in
+       which the first is decided: the order of the two decisions was not
+       stated.
+     - medium
+     - Headers are acted on as they leave the gate, slot 0 before slot 1,
+       and a later header cannot leave before the held packet, so a
+       committed replacement is never taken for a later header. The design
+       already did this.
+     - run ``replace_back_to_back``
+   * - 18
+     - A packet held 13 cycles by a pause: its replacement was called stale
+       from the header's parser cycle, before the link can know it is
+       unused.
+     - medium
+     - Staleness is dated from cycle h + 1 of the header that makes it, h
+       being the cycle before the header leaves the gate. The model and the
+       design already did this.
+     - runs ``stale_replacements``, ``pause_in_packet``
+   * - 19
+     - Which cycles block a stale drop with the gate in place: counted one
+       way, five blocked cycles in the 20 before a header broke the 4-cycle
+       margin.
+     - medium
+     - A header blocks its cycle h, and h + 1 when it leaves in the second
+       slot. The two other headers that the source's spacing allows in 20
+       cycles block at most 4, which the margin covers exactly.
+     - link unit bench (stale backlog); the combined worst case is derived,
+       not run
+   * - 20
+     - A new frame's first video header waiting in the gate: the OSD early
+       drop judged a word of the new frame against the old ``win_x1``.
+     - medium
+     - The early drop's enable and ``win_x1`` are loaded from the
+       configuration with the frame number at stage 4, whatever the gate
+       did to the header. The fault was seen only when the header left the
+       gate with a parity column.
+     - run ``osd_edge_after_audio``
+   * - 21
+     - The storage table still showed deskew FIFOs of eight places and no
+       packet gate.
+     - medium
+     - The table is recomputed from release 1.5's synthesis.
+     - specification, Sizes
+   * - 22
+     - The header and parity columns of a held packet can wait past the
+       limit, and their late decisions pulse the decision status in normal
+       traffic.
+     - low
+     - Stated in the specification (masks are zero, so the pulses are
+       expected).
+     - run ``pause_after_header``
+   * - 23
+     - A 4:4:4 12-bit unit split between an in-time column and one made late
+       by a pause leaves with part of the colour entry and part of the
+       original pixel.
+     - low
+     - None, stated as a weakness: a column is judged alone.
+     - not tested
+   * - 24
+     - Wording: "13 - p/2 (rounded down)", the gate's nine places with the
+       last column "from the input", and the count of a sync character
+       waiting alone in slot 1.
+     - low
+     - Reworded: 20 - floor(p/2), overflow judged after the cycle's
+       departures, five or six characters.
+     - specification

@@ -4,12 +4,15 @@ Kankan-FRL integration notes
 Kankan-FRL is delivered as the top ``kankan_frl`` with eight instances of the
 hardened lane partition ``frl_lane`` (``u_lane0`` to ``u_lane7``). The only
 other macros are the partitions' 16 ``fakeregfile_128x64`` SRAMs, two in each
-lane. You place it as one block of 329.89 x 363.96 um (run top-26), with its
+lane. You place it as one block of 339.01 x 374.76 um (release 1.5), with its
 receive lanes on the west edge, its transmit lanes on the east edge, the
 sideband on the north edge and the test pins on the south edge. The function
 and the derivation of every budget below are in the design plan (Kankan-FRL
 design plan), and the ports and registers in the interface document
-(Kankan-FRL interface). Figures name their run in the run table (Runs).
+(Kankan-FRL interface). Figures name their run in the run table (Runs). Figures of the top that name runs top-26 to top-28 (clock insertion, scan
+chains, drop, power, the global-route reserve) are release 1.4's. Release
+1.5's top has not finished its sign-off run, so they have not been measured
+again for it.
 
 Pins
 ----
@@ -35,6 +38,17 @@ the placement of every standing cell and the clock trees are kept, which the
 sign-off command's frozen check and ``make pin-check-1.4`` hold, so again no
 pin moved. All views are renewed.
 
+Release 1.5 is a new layout of both levels. The partition keeps its outline
+and every pin. The top grows from 329.886 x 363.96 um to 339.012 x 374.76 um,
+because its band had to grow (design plan, Floorplan of the top). Every pin
+keeps its place along its edge, measured from the die's south-west corner:
+the west and south pins do not move, the north edge's pins move up by 10.8 um
+with the edge, and the east edge's pins move east by 9.126 um. ``make
+pin-check-1.5`` holds the partition's abstract equal to release 1.4's and
+the top's to release 1.4's with that move. The supply straps follow the
+outline. If you placed release 1.4, you make room for the larger block and
+move its north and east connections with it.
+
 =================================== ====== ===== ==========================================
 Pins                                Edge   Layer Order
 =================================== ====== ===== ==========================================
@@ -52,12 +66,12 @@ pin coordinates are in the top's abstract, ``kankan_frl.lef``.
 Views
 -----
 
-``make handoff`` collects the views of release 1.4 in ``build/handoff-1.4``,
-``make handoff-1.3`` those of release 1.3 in ``build/handoff-1.3``, and
-``make handoff-1.2`` those of release 1.2 in ``build/handoff`` (``HANDOFF``
-names another folder). Each reads the sign-off run of each level of its
-release and never starts one, so you run ``make signoff`` (release 1.4),
-``make signoff-1.3`` or ``make signoff-1.2`` first.
+``make handoff`` collects the views of release 1.5 in ``build/handoff-1.5``.
+It reads the sign-off run of each level and never starts one, so you run
+``make signoff`` first. Releases 1.2 to 1.4 are built, signed off and handed
+over by the Makefile of commit 31386f1 (``make handoff``, ``make
+handoff-1.3`` and ``make handoff-1.2`` there), whose ECO scripts and patches
+stay in ``eco/`` outside this release's build.
 The manifest refuses a GDS that the level's last sign-off run did not judge,
 because the netlists and parasitics come from that run.
 
@@ -78,23 +92,22 @@ View                                        Contents
 ``LEVEL_CORNER.spef``                       extracted parasitics of each level
 ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``     constraints of each level and mode
 ``integration.rst``, ``rebank.rst``         these notes and the rebank record
-``LEVEL_spares.csv``                        the spare cells of each level (release 1.4):
+``LEVEL_spares.csv``                        the spare cells of each level:
                                             instance, cell, x and y of its origin in um,
                                             cluster
 ``MANIFEST.txt``                            every file with its size and sha256, the commit
                                             that built them and each level's sign-off verdict
 =========================================== =================================================
 
-The abstracts and timing models are also committed: release 1.2's in
-``views/``, release 1.3's in ``views/release-1.3`` and release 1.4's in
-``views/release-1.4``. ``make views``, ``make views-1.3`` and ``make
-views-1.4`` rebuild them and copy them there, and each level's sign-off
-run compares the committed files of its own release with the ones just
-built. The first line of
+The abstracts and timing models are also committed: release 1.5's in
+``views/release-1.5``, and those of earlier releases in ``views/`` (1.2),
+``views/release-1.3`` and ``views/release-1.4``. ``make views-1.5``
+rebuilds release 1.5's and copies them there, and each level's sign-off run
+compares the committed files with the ones just built. The first line of
 each names the make target and the script that wrote it.
 
 The partition's abstract and timing models are the ones its finish stage
-writes and the top is laid out and signed off with. In release 1.4 both
+writes and the top is laid out and signed off with. From release 1.4 both
 levels' views come from their spare stage (``flow/common/spare.tcl``), the
 top's abstract by the same script as before. The top's abstract is
 written from its eco stage by ``scripts/abstract_lef.tcl``. It blocks M1 to
@@ -132,8 +145,7 @@ arrival at the level's registers, so your timing tool needs that file too.
 Spare cells
 -----------
 
-From release 1.4 each partition holds 40 clusters of spare cells and the top
-100, so that a fix of up to a few hundred gates can be made in metal alone.
+Each partition holds 40 clusters of spare cells and the top 100, so that a fix of up to a few hundred gates can be made in metal alone.
 The cells, their number and their placement are derived in the design plan
 (Spare cells). A cluster has two scan flops (``SDFHx1``), two NAND2, two
 NOR2, two inverters, an AOI21, an OAI21, an XOR2, a buffer and a tie cell of
@@ -234,7 +246,7 @@ low, from the moment it asserts, so no word is taken or offered during a
 reset at any phase of ``clk_sb``. The core leaves reset at the second rising
 edge of ``clk_core`` after ``rst_core_n`` rises. Characters on ``rx_*`` in
 the cycle of the rise and the next are dropped, and the first one taken
-leaves 222 cycles later like any other. Once both resets are released, the
+leaves 230 cycles later like any other. Once both resets are released, the
 first word on ``sb_out`` is a RESTART with the free places of every
 destination queue, and ``sb_in_ready`` rises in the ``clk_sb`` cycle after
 it is taken. Your processor replaces its credit counts with the RESTART

@@ -152,7 +152,7 @@ missing decision counter, because each character that misses its decision
 is later matched by the drop of that decision. ``osd_late`` and ``copy_lost`` take at most one
 event a link in a cycle.
 
-A count is readable at most 218 cycles after the last character of its event
+A count is readable at most 226 cycles after the last character of its event
 is on the ``rx_laneN_*`` pins, where a link event's character is the last of
 its column. The exceptions are the stale decision counter, which counts 4
 cycles after the late decision is on the lane's ``spl_`` pins, ``osd_late``
@@ -200,7 +200,7 @@ or accepts either outcome.
    * - Error table
      - a new codeword's allocation and the entry's previous codeword
      - In normal operation they never meet. A codeword id is used again
-       eight codewords later, at least 130 cycles after read B has passed the
+       eight codewords later, at least 122 cycles after read B has passed the
        previous holder. Only framing errors can start eight codewords within
        the life of one entry, and the outcome for the earlier codeword is
        then free. The later codeword leaves as if the earlier one's results

@@ -24,13 +24,13 @@ Parameters
 Name                  Value    Meaning
 ===================== ======== ==============================================
 ``SYMBOLS_PER_CYCLE`` 4        RS symbols a lane takes per cycle (two characters)
-``L``                 222      cycles from ``rx_laneN_*`` pins to ``tx_laneN_*`` pins
-``LANE_LATENCY``      220      cycles from a lane's ``rx_`` pins to its ``tx_`` pins
+``L``                 230      cycles from ``rx_laneN_*`` pins to ``tx_laneN_*`` pins
+``LANE_LATENCY``      228      cycles from a lane's ``rx_`` pins to its ``tx_`` pins
 ``DEC_LATENCY``       192      cycles from a lane's ``rx_`` pins to its ``dec_`` pins
 ``D_A``               185      buffer slot delay of read A
-``D_B``               208      buffer slot delay of read B
-``SPLICE_DEADLINE``   21       cycles from ``dec_`` to the last ``spl_`` cycle a decision is used in
-``TOP_LOOP``          8        cycles from ``dec_`` to ``spl_`` for the last lane of a column
+``D_B``               216      buffer slot delay of read B
+``SPLICE_DEADLINE``   29       cycles from ``dec_`` to the last ``spl_`` cycle a decision is used in
+``TOP_LOOP``          9        cycles from ``dec_`` to ``spl_`` for the last lane of a column
 ===================== ======== ==============================================
 
 Cycle counting
@@ -200,12 +200,12 @@ verdict and error values readable in the table     last+31
 read A address, macro data, bank select and fill   c+188, c+189, c+190
 read A corrector lookup                            c+191
 ``dec_`` register                                  c+192
-read B address, macro data, bank select            c+211, c+212, c+213
-corrector, verdict and splice                      c+214
-parity encoder                                     c+215 to c+217
-scramble and ones count                            c+218
-disparity and form                                 c+219
-``tx_`` register                                   c+220
+read B address, macro data, bank select            c+219, c+220, c+221
+corrector, verdict and splice                      c+222
+parity encoder                                     c+223 to c+225
+scramble and ones count                            c+226
+disparity and form                                 c+227
+``tx_`` register                                   c+228
 ================================================== ===========================
 
 Decoding and correction
@@ -227,7 +227,21 @@ of codewords cut short by SR cannot pass its corrections on. Read A sends every 
 to the top on ``dec_*``, ``DEC_LATENCY`` cycles after it entered, corrected,
 and marks with ``dec_bad`` every character of a codeword that will not be
 corrected (uncorrectable, framing error or late). A codeword is late when its
-verdict is not in the table as read A looks up its first character. The top
+verdict is not in the table as read A looks up its first character.
+
+Ids are given in allocation order, so an entry belongs to its codeword until
+eight later codewords have been allocated. Read A and read B each count the
+codewords allocated after the one that they are passing, and once that count
+reaches eight the lookup finds no verdict and no error values and writes
+nothing. Only framing errors can allocate an entry again while read B has yet
+to pass its holder, and the later codeword then leaves as if the earlier
+one's results had never arrived. The outcome for the earlier codeword is
+free. When the count reaches eight before its first character passes read
+A, it is late (``dec_bad``, ``sts_cw_late`` at its first character, no late
+mark in the entry) and leaves as received. When the count reaches eight
+between its characters, for example across a long pause of the lanes, the
+characters looked up before that are corrected and the rest leave as
+received, parity included. The top
 therefore never acts on a damaged header, because from a column that holds a
 bad character it returns mask zero on all four lanes until the next SR or SSB
 column.
@@ -251,7 +265,7 @@ returns exactly one decision for each data character of each lane on
 decision holds 16 bits of replacement payload and a mask bit for each symbol
 (bit 1 for the high byte).
 
-The lane queues up to 32 decisions, and a decision pushed into a full queue is
+The lane queues up to 48 decisions, and a decision pushed into a full queue is
 lost. A decision on ``spl_*`` in cycle t can be used by read B in cycle t+1,
 so a decision is in time when it is on ``spl_*`` no later than
 ``SPLICE_DEADLINE`` cycles after its character was on ``dec_*``.
@@ -323,7 +337,7 @@ Link layer (top)
 
 Each link (``frl_link``) takes the ``dec_*`` streams of its four lanes and
 returns their ``spl_*`` decisions. Between the pins, the loop holds one bus
-register on ``dec_``, six link stages and one bus register on ``spl_``, which
+register on ``dec_``, seven link stages and one bus register on ``spl_``, which
 gives ``TOP_LOOP``:
 
 ===== ======================================================================
@@ -331,35 +345,71 @@ Stage Work
 ===== ======================================================================
 1     deskew write and column pop
 2     parser (packet state, hold, packing columns into two stream slots)
+2a    packet gate (Packet gate)
 3     unit positions (bit offset, pixel of each unit, window check)
 4     OSD matching
 5     palette lookup, format placement, coarse shift, audio words
 6     fine shift, merge, map to lane slots
 ===== ======================================================================
 
-The first columns after a lock can take seven or eight cycles through the
-link instead of six, which stays within the splice deadline.
+The packet gate, a stage of its own between stages 2 and 3, holds audio
+sample packets (Packet gate). Every other column passes it in one cycle. A column popped in the
+cycle in which its last character arrives therefore returns its decisions
+``TOP_LOOP`` cycles after that character was on ``dec_*``, and every cycle
+that a character waits in the deskew or in the gate adds one cycle to its
+loop. A decision is in time while that wait is at most ``SPLICE_DEADLINE -
+TOP_LOOP``, 20 cycles. A column whose earliest character waited longer returns
+mask zero on all four lanes, so that no column is replaced on some lanes only.
 
 Deskew and lock
 ~~~~~~~~~~~~~~~
 
-Each link has four deskew FIFOs of eight characters, one per lane. While the
-link is unlocked, arriving characters are discarded until an SR or SSB is at
-a FIFO's head. When all four heads hold the same SR or SSB and the skew is at
-most four characters (the first lane's control character has been followed
-by at most four more characters on that lane when the last lane's arrives),
-the link locks and pops that column. An alignment is judged when all four
-heads hold an SR or SSB. One that does not lock fails, is counted, and its
-heads are discarded. Locked, a column (one character from
-each lane) is popped when all four FIFOs hold one, two columns a cycle at
-most.
+Each link has four deskew FIFOs of twelve characters, one per lane. While the
+link is unlocked, each lane discards characters, at most two a cycle, up to
+its first SR or SSB, which then waits at the head. The skew is judged as the
+characters arrive: a lane's count is the number of characters it has received
+after its SR or SSB, counted in characters, so when the lanes share one
+delivery pattern the slots in which the sync characters arrive do not matter
+to the alignment. An alignment is judged when all four lanes
+hold an SR or SSB, at the end of the cycle in which the last arrives. The link
+locks if the four codes are equal and the counts differ by at most four.
+Otherwise the alignment fails. It also fails as soon as one lane's count
+exceeds four while another lane has none, because that wait can no longer end
+in a legal alignment. A failed alignment discards the sync characters that
+have arrived, and the next ones are used.
 
-A FIFO that holds seven or more characters discards two a cycle. A locked
-link then unlocks. A popped column of mixed kinds or of different control
-codes also drops lock. Every loss of lock and every failed alignment counts
-once in ``link_unlock``. From a loss of lock to the next lock, every decision
-of the link has mask zero. The lock check uses characters only, so a link
-locks again at the next SR or SSB column.
+Once the lock is decided, each lane discards up to its SR or SSB. The lock
+column is popped when all four are at the heads, with the next column when
+every lane holds two. Locked, a column (one character from each lane) is
+popped when all four FIFOs hold one, two columns a cycle at most. A popped
+column of mixed kinds or of different control codes drops lock in the cycle
+that pops it, and nothing after it is popped in that cycle. At the end of
+that cycle an alignment is judged at once if all four lanes already hold an
+SR or SSB behind the popped columns, with their counts of that cycle and the
+same code and skew rule as any alignment, so the next SR or SSB column is a
+lock. The cycle after such a lock does not overflow when all four sync
+characters are at the heads. A FIFO that would hold more than twelve characters
+discards two that cycle, a locked link unlocks and a waiting alignment fails.
+From a loss of lock to the next lock, every decision of the link has mask
+zero. The lock check uses characters only, so a link locks again at the next
+SR or SSB column whose skew is legal.
+
+Every loss of lock and every failed alignment counts once in
+``link_unlock``, at most once a cycle. A sync character that waits alone
+counts once, when five characters have followed it, or six when it arrived
+in slot 1. After a loss of lock, it counts in the next cycle if more than four
+characters already follow it. A sync column with more than four characters
+of skew counts 1 to 4: once if all four of its sync characters have arrived
+when the wait ends, and once more for each later group of them that then
+waits alone. A loss of lock at a column of mixed kinds with the next sync
+column already held counts once, and once more if that alignment fails.
+
+The twelve places cover the leading lane at a lock at full rate: its sync
+character, four characters of legal skew, a backlog of up to five left by a
+sync character that waited alone, and two arriving in the lock cycle. At two
+characters a cycle no FIFO count can fall, because pops and discards are
+capped at two a cycle like the arrivals, so a backlog stays until the input
+slows and lengthens the decision loop of the lanes that carry it.
 
 Packets
 ~~~~~~~
@@ -391,8 +441,8 @@ has at most 4 payload columns. The source sends at most two audio sample
 packets back to back, at least 16 other columns before the next, and at most
 three in any 128 payload columns. A packet cut short by an SR or SSB column
 loses its copy and its replacement as one cut by a hold does. An audio header
-in the same parser cycle as that column passes unchanged, and its replacement
-is dropped as stale.
+in the same parser cycle as that column can pass unchanged, with its
+replacement dropped as stale.
 
 Hold on a damaged codeword
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -401,8 +451,11 @@ A column that holds a character marked ``dec_bad`` starts a hold. From that
 column up to the next SR or SSB column every decision of the link has mask
 zero, and the packet layer does nothing (no headers, frame starts, copies or
 OSD use). It restarts at that SR or SSB column. A packet cut short by the
-hold loses its copy, which is counted in ``copy_lost``. The unused words of
-its replacement are dropped without being counted.
+hold loses its copy, which is counted in ``copy_lost``, and is never replaced.
+The replacement of a cut audio sample packet of one to four columns becomes
+stale and is counted in ``repl_dropped`` when it is dropped (Packet gate).
+The unused words of any other cut packet's replacement are dropped without
+being counted.
 
 Video pixels
 ~~~~~~~~~~~~
@@ -451,8 +504,9 @@ OSD data arrives on the sideband in runs. A run header word, marked by
 ``sb_in_first``, gives the link, a 4-bit frame number, the line and the first
 pixel, and one to seven index words follow it. An index word holds 16 4-bit
 palette indices, index i in bits 63-4i to 60-4i. Index k of a run is for pixel
-``first + k`` (4:4:4) or ``first + 2k`` (4:2:2, 4:2:0), in the format of the
-video packet being parsed.
+``first + k`` (4:4:4) or ``first + 2k`` (4:2:2, 4:2:0). Compared with a unit,
+or with the position of the last eligible unit or of a video header between
+lines, an index is counted in that unit's or header's format.
 
 The position of an index is (frame, line, pixel). When the parser reaches a
 unit of a video packet inside the window, it compares that unit's position
@@ -477,8 +531,14 @@ Units past the window's right edge never take an index, so an index of the
 current frame for a pixel beyond ``win_x1`` can never be used. With overlay
 enabled, a word in play whose next unused index is of the current frame and
 beyond ``win_x1`` is therefore dropped as late at once, without waiting for a
-unit or a video header. Its pixel is counted in the format of the last video
-packet parsed. With overlay disabled no unit takes an index, and index words
+unit or a video header. The early drop keeps its own copy of the overlay
+enable and ``win_x1``, loaded from the configuration registers as the frame's
+first video or DSC header reaches stage 4, the cycle in which the link's frame
+number and the format of the last video header change, whichever stream slot
+that header takes and however long it waited in the packet gate. From that
+cycle on, a word of the new frame is judged against the new frame's edge and
+its pixel is counted in that header's format. Until then the word is ahead
+and waits. With overlay disabled no unit takes an index, and index words
 are dropped only as late, when a video header is past them. The words that a run has left past the window's right edge are
 dropped in this way while the rest of the line passes, at one word every two
 cycles or faster, and never take a word of the next line. The next line's
@@ -501,14 +561,16 @@ Audio replacement
 Each link has a replacement queue of 16 words. A replacement is a header
 (link, packet number, length in words) and its payload words. A replacement
 is queued whole when its header is at the head of the queue and all its
-words are in the queue. When an audio sample packet header reaches the parser
-with replacement enabled:
+words are in the queue. Audio headers are acted on as they leave the packet
+gate, in stream order, slot 0 before slot 1 in one cycle. When an audio
+sample packet header leaves the gate with replacement enabled:
 
 * replacements at the head whose packet number is 1 to 32767 behind (modulo
   65536) are dropped and counted in ``repl_dropped``.
 * if the head then names this packet, has this packet's length and is queued
-  whole, its words replace the packet's payload columns (all four lanes, all
-  symbols), and it is counted in ``repl_used``.
+  whole, and the packet leaves the packet gate whole, its words replace the
+  packet's payload columns (all four lanes, all symbols), and it is counted in
+  ``repl_used``.
 * a head that names this packet with another length is dropped and counted in
   ``repl_dropped``, and the search goes on with the next head. This packet
   passes unchanged.
@@ -524,10 +586,13 @@ link format.
 Stale replacements
 ^^^^^^^^^^^^^^^^^^
 
-A replacement that its packet does not use is stale from the cycle in which an
-audio header with its packet number, or a number up to 32767 ahead of it,
-reaches the parser, or from the cycle in which its last word enters the queue
-if that is later. Its packet has then passed or never arrived. With
+A replacement that its packet does not use is stale from cycle h + 1 of the
+first audio header with its packet number, or a number up to 32767 ahead of
+it (In time gives h), or from the cycle in which its last word enters the
+queue if that is later. A header held in the packet gate has no effect until
+it leaves, and a later header cannot leave before the held packet's last
+payload column, so a replacement committed to a packet is never taken for a
+later one. Its packet has then passed or never arrived. With
 replacement enabled, the link drops every stale replacement in either slot,
 whole or not, in the cycle after it reaches the slot, or in the next cycle in
 which no audio header is being decided, and counts each one in
@@ -537,17 +602,22 @@ replacement that waits in a slot for its packet does not hold up the stale
 ones behind it, so the link keeps up with stale replacements that arrive in a
 burst. It drops at most one replacement a cycle and pops at most two words a
 cycle, and a stale replacement costs one cycle for its header and one for
-every two payload words.
+every two payload words. A header is being decided in its cycle h, and also
+in h + 1 when it leaves the gate in the second stream slot. Neither its
+parser cycle nor its wait in the gate blocks a drop.
 
 In time
 ^^^^^^^
 
-Cycles count from h, the cycle in which the audio header's column is in the
-parser (stage 2), two cycles after its last character is on the ``dec_``
-pins. A replacement enters the queue in the first cycle in which the queue
-counts its last word. With replacement enabled, a packet is replaced when all
-of the following hold:
+Cycles count from h, the cycle before the audio header leaves the packet
+gate. That is the header's parser cycle (stage 2), two cycles after its last
+character is on the ``dec_`` pins, when the packet leaves the gate at once,
+and otherwise the parser cycle of its last payload column. A replacement
+enters the queue in the first cycle in which the queue counts its last word.
+A word taken on ``sb_in`` by h - 26 is counted by h - 20. With replacement
+enabled, a packet is replaced when all of the following hold:
 
+* the packet leaves the packet gate whole.
 * its replacement has the packet's number and length and enters the queue
   no later than h - 20.
 * every replacement ahead of it in the queue or in a slot is stale by
@@ -559,8 +629,10 @@ of the following hold:
 This covers the worst case of a full queue, with both slots holding stale
 replacements of four words and the queue holding seven stale replacements of
 one word ahead of a replacement of one word. The link replaces that packet
-when its header reaches the parser 17 cycles or more after the others all
-became stale, which leaves 3 cycles of margin. Because every stale replacement
+when h is 16 cycles or more after the others all became stale and no other
+header blocks a drop. The 4 cycles left cover the drop cycles that the two
+other audio headers allowed by the source's spacing within those 20 cycles
+can block. Because every stale replacement
 ahead of the packet's own entered the queue before it, a burst of replacements
 that were stale on arrival needs no margin beyond the first condition.
 
@@ -579,6 +651,56 @@ dropped and counted. With two or more such replacements ahead, the packet
 passes unchanged, because the packet's own replacement is still behind them
 in the queue. They and the packet's own replacement are then dropped as
 stale, and later packets are replaced by the rules above.
+
+Packet gate
+^^^^^^^^^^^
+
+A pause of the lanes can come after a packet's first payload column has been
+decided, so no rule at the header can promise a whole packet. The packet gate,
+a stage of its own between stages 2 and 3, therefore holds every audio sample
+packet of one to four payload columns, whatever the replacement enable. Its
+header and every later column (payload, parity or unframed) wait in order
+until the last payload column is in the gate, and then leave at two columns a
+cycle. The packet leaves whole when every payload column leaves with its
+earliest character's wait in the deskew and the gate at most 20 cycles (Link
+layer). At the top's pins, with nothing ahead in the gate, this holds when
+the last character of the last payload column arrives at most 20 cycles after
+the earliest character of the first payload column, and at most
+20 - floor(p/2) cycles after that of the payload column p places behind the
+gate's head.
+
+The packet leaves at once and not whole, and passes unchanged on every lane,
+when:
+
+* holding it one more cycle would make a held payload column miss that wait.
+* it is cut by a hold, a column of mixed kinds, a loss of lock, an SR or SSB
+  column or a new header.
+* the gate's nine places would overflow. Overflow is judged after the cycle's
+  departures.
+
+A packet that leaves not whole is never replaced, its replacement becomes
+stale and is counted in ``repl_dropped``, and ``repl_used`` does not count
+it. When it was released by the wait or an overflow, its COPY packet carries
+the payload as received. When it was cut, its copy is lost and counted in
+``copy_lost`` (Hold on a damaged codeword).
+
+The header and the parity columns of a held packet have mask zero, so they
+may wait longer than 20 cycles, also before the first payload column
+arrives. Their decisions then come late, and each of their data characters
+pulses ``sts_decision_missing`` at read B and ``sts_decision_stale`` when its
+decision arrives. This is expected in normal traffic with pauses. A header
+whose lanes send nothing but control columns stays in the gate until the
+next column reaches it.
+
+At the 12 Gbps delivery with four characters of skew, a four-column packet
+spans about 11 cycles, and one that spans a codeword's five parity columns
+about 19, so both are replaced, the latter with no cycle to spare (run
+``replace_across_parity`` measured waits of up to 19 cycles, and 20 occur).
+A packet passes unchanged when a pause of the lanes inside it lasts longer
+than the cycles left. The nine places hold the longest span that can still
+leave whole at two columns a cycle: a header, a payload column, five parity
+columns and two more payload columns. The last payload column is stored and
+leaves with the rest.
 
 Copy to the processor
 ~~~~~~~~~~~~~~~~~~~~~
@@ -609,6 +731,8 @@ it, so that it applies from that packet's own payload:
 Setting                                 Stage
 ======================================= ======
 window and overlay enable               3
+overlay enable and ``win_x1`` for the   4
+early drop of OSD words
 key index                               4
 colour table and replacement enable     5
 copy enable                             6
@@ -621,9 +745,12 @@ For every payload column the parser returns one decision per lane, holding
 the replacement payload and the symbol mask. Header columns, DSC and other
 untouched columns return mask zero. Parity and unframed characters, every
 character while the link is unlocked and every character of a hold also
-return mask zero. The loop from ``dec_*`` to ``spl_*`` is ``TOP_LOOP`` cycles
-for the last lane of a column and at most ``TOP_LOOP`` plus the skew for the
-others.
+return mask zero, and so does every character of a column whose earliest
+character waited more than 20 cycles in the deskew and the packet gate. The
+loop from ``dec_*`` to ``spl_*`` is ``TOP_LOOP`` cycles plus the character's
+wait in the deskew and the gate (Link layer). A column is judged alone, so a
+pixel unit that spans an in-time column and one made late by a pause leaves
+with part of its colour table entry and part of the original pixel.
 
 Sideband
 --------
@@ -745,9 +872,9 @@ Latency budget
 Cycles count from the cycle in which a character is on the top's
 ``rx_laneN_*`` pins. The top's edge register adds one cycle on each side of
 the lane, so a character is on the lane's ``rx_`` pins in cycle 1. The worst
-codeword span at 12 Gbps is 159 cycles, and lane skew within a link is at
-most four characters at the top's pins, about 9 cycles with the PHY's
-delivery pattern.
+codeword span at 12 Gbps is 159 cycles. Lane skew within a link is at most
+four characters at the top's pins, which bounds no wait in cycles, because
+the lanes may pause.
 
 ===================================================== =================
 Step                                                  Cycle
@@ -758,25 +885,31 @@ last character of the worst codeword on the lane pins 160
 worst verdict readable in the table                   191
 read A lookup of the codeword's first character       192
 ``dec_`` pins                                         193
-``spl_`` pins, last lane of a column (``TOP_LOOP``)   201
-``spl_`` pins, earliest lane (skew of 9 cycles)       210
-last ``spl_`` cycle used (``SPLICE_DEADLINE``)        214
-read B splice                                         215
-lane ``tx_`` pins                                     221
-top ``tx_`` edge register, ``L``                      222
+``spl_`` pins, last lane of a column (``TOP_LOOP``)   202
+``spl_`` pins, a character that waited 20 cycles      222
+last ``spl_`` cycle used (``SPLICE_DEADLINE``)        222
+read B splice                                         223
+lane ``tx_`` pins                                     229
+top ``tx_`` edge register, ``L``                      230
 ===================================================== =================
 
 Two margins follow from the table:
 
 * the verdict of the worst codeword is readable one cycle before read A looks
   it up, so a span of up to 160 cycles is decoded in time.
-* the decision loop needs ``TOP_LOOP`` plus about 9 cycles of skew, 17 cycles
-  against a deadline of 21, which leaves 4 cycles.
+* the decision loop takes ``TOP_LOOP`` plus each character's wait in the
+  deskew and the packet gate. The link uses a decision only while that wait
+  is at most ``SPLICE_DEADLINE - TOP_LOOP``, 20 cycles, and a packet is
+  replaced only when all its payload columns meet it (Packet gate).
 
-``L`` is one constant for all lanes and is 8 cycles below the requirements'
-bound of 230. The splice queue holds 32 decisions, which covers the earliest
-lane's wait at two characters a cycle. The buffer's 256 slots exceed ``D_B``
-plus the read pipeline.
+``L`` is one constant for all lanes and equals the requirements' bound of
+230. The loop's 20 cycles are what a four-column audio packet needs at the
+12 Gbps delivery with four characters of skew when it spans a codeword's five
+parity columns: 8 columns of about 1.6 cycles and 4 characters of skew, about
+19 cycles in all. The splice queue holds 48 decisions, which covers a
+decision returned ``TOP_LOOP`` cycles after ``dec_`` and used at the
+deadline at two characters a cycle, 2 x (29 + 1 - 8) = 44 with a margin of
+four. The buffer's 256 slots exceed ``D_B`` plus the read pipeline.
 
 Physical design
 ---------------
@@ -810,7 +943,7 @@ a cycle against the 0.629 that the lane rate needs, where 4 takes two.
 
 The top is more than five times its estimate because storage that this plan
 fixes is held in flip-flops, and each link alone is about 20,000 cells. The
-storage comes to about 12,000 of the top's 17,731 registers:
+storage comes to about 16,000 of the top's 23,778 registers (release 1.5):
 
 =================================================== ==========
 Storage                                             Flip-flops
@@ -818,7 +951,9 @@ Storage                                             Flip-flops
 copy buffers (2 x 16 words of 65 bits)              2,080
 destination queues (48 words of 65 bits, 8 of 49)   3,512
 sideband FIFOs (2 x 8 words of 65 bits)             1,040
-deskew FIFOs (8 lanes x 8 characters of 23 bits)    1,472
+deskew FIFOs (8 lanes x 12 characters, with ages)   3,550
+packet gates (2 x 9 columns of 4 lanes, and state)  1,852
+registers after the gates (2 x 189)                 378
 colour tables (2 x 16 entries of 36 bits)           1,152
 counters (69 of 16 bits)                            1,104
 edge registers (8 lanes x 2 x 38 bits)              608
@@ -830,8 +965,8 @@ multiplexer. The sizes are corrected rather than met by cutting function,
 and no logic is added to reach a size. The sign-off configuration plans
 134,000 cells for the top's own logic, twice its corrected plan, and 40,000
 for the partition, twice its first plan, and its size check allows 1.5
-times each. Run top-26 counts 68,528 cells in the top and lane-15
-27,589 in the partition, buffers and ties aside.
+times each. Release 1.5's synthesis counts 86,614 cells in the top and
+28,534 in the partition, buffers and ties aside.
 
 Floorplan of the partition
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -870,7 +1005,12 @@ with it the pins of the top's east edge. It still reports the core that
 the netlist would need, and the planned utilization in the kept core. With
 release 1.2's netlist (cell area 3,903 um2, scan growth 296 um2) the
 netlist would need a core one site wider, and the kept core is planned at
-54.0%.
+54.0%. Release 1.5's netlist (28,534 cells, cell area 4,641 um2, with the
+splice queue of 48 and the per-read allocation counts) plans the kept core at
+56.5%. The placed partition reads 56.7%, and the released layout, with its
+repair buffers and spares, 59.8%, outside the 54% +- 3 points of the
+floorplan check. The core is still kept, because the die area goal of
+10,300 um2 leaves no room for the 10,550 um2 that 57% would need.
 
 The two ``fakeregfile_128x64`` macros (8.36 x 33.6 um, all signal pins on the
 west edge on M4) stand on the south edge of the core, 14 um apart and centred
@@ -908,8 +1048,8 @@ Floorplan of the top
 The eight partitions stand in four rows of two, all R0. Lane 2r is in the
 west column and lane 2r+1 in the east column of row r, and row 0 is the
 northmost, so the main link fills rows 0 and 1 and zone-2 rows 2 and 3. The
-columns are 8.1 um apart and every row has an 8.1 um channel below it. A
-strip of 8.64 um along the west and east die edges holds the edge registers,
+columns are 11.88 um apart and every row has an 8.1 um channel below it. A
+strip of 11.34 um along the west and east die edges holds the edge registers,
 and the band along the north edge holds the rest of the top's cells:
 
 .. code-block:: text
@@ -918,18 +1058,20 @@ and the band along the north edge holds the rest of the top's cells:
    core height = 4 x (partition height + row gap) + band
 
 The band was sized in release 1.1 for the top's cells with scan at 65%
-utilization, which gave 59.4 um. Release 1.2 keeps that height, so that the
-outline and the pins on the north edge do not move: the die is 329.886 x
-363.96 um and the outline ratio 0.91. The top's netlist of 68,536 cells
-(12,615 um2 with scan) plans the band at 65.2%. The project's ``make
-density`` reports the band at 70.6% once placed and 78.9% after the sign-off
-ECO round, against 69.7% and 83.2% in release 1.1, whose hold repair had
-added 24,564 buffers.
+utilization, which gave 59.4 um, and releases 1.2 to 1.4 kept that height and
+the outline. Release 1.5's deskew FIFOs and packet gates raise the top's
+cells with scan to 15,522 um2, which would fill that band to 79.5%, and the
+global route of such a layout overflowed by 8,493. Release 1.5 therefore
+raises the band to 70.2 um and widens the strips from 8.64 um and the column
+gap from 8.1 um, which keeps the outline ratio at 0.90 while the band is
+planned at 66.1%. The die is 339.012 x 374.76 um. Pins keep their place along
+their edges, so the north edge's pins move up by 10.8 um and the east edge's
+pins east by 9.126 um, and the west and south pins stay where they were.
 
 Each partition has a 1 um keep-out. The channel between the two columns has no
 rows at all, and the row channels carry soft blockages, which global placement
 keeps clear while repair buffers and legalization may use them. The top is
-placed at a target density of 0.75, above the band's 65%. These measures keep
+placed at a target density of 0.75, above the band's planned 66%. These measures keep
 the band's logic in the band and the buses of rows 1 to 3 on M7 over the
 partitions. With rows between the columns, the repair buffers of those buses
 (about 900) were placed in that channel, and global routing overflowed there
@@ -957,9 +1099,9 @@ receive bus and lane 2r's transmit bus), as the channels below the rows did
 in release 1.0, and the channel below row 3 carries one. An 8.1 um channel
 has 168 M4 tracks and 126 M6 tracks east to west. The M6 straps take about 23
 of the M6 tracks, and the router's 25% reserve leaves about 200, against 76
-bus wires and their repair buffers' wires. The column gap carries the same
-two buses north to south, on 225 M3, 168 M5 and 126 M7 tracks less the
-straps.
+bus wires and their repair buffers' wires. The column gap of 11.88 um
+carries the same two buses north to south, on about 330 M3, 247 M5 and 185
+M7 tracks less the straps.
 
 The edge registers of each lane (``u_rx_edgeN``, ``u_tx_edgeN``) are held by
 a region to the strip beside their own pins. The port clock tree finds its

@@ -1,6 +1,70 @@
 Kankan-FRL release notes
 ========================
 
+1.5
+---
+
+Release 1.5 fixes six functional faults of release 1.4 and the faults that a
+review of those fixes found, and is a new layout of both levels from the
+fixed sources. ``rtl/`` stays at its locked content: the changes are patches
+in ``eco/`` (``fixes_1.5_rtl.patch``, ``fixes_1.5_tests.patch``) that ``make``
+applies to a copy in ``build/src`` after release 1.3's patches. Releases 1.2
+to 1.4 are built by the Makefile of commit 31386f1, whose ECO and spare
+scripts stay in the tree.
+
+What changed, and why
+~~~~~~~~~~~~~~~~~~~~~
+
+* Deskew and lock. FIFOs of twelve characters, alignment judged as the sync
+  characters arrive, the lock column popped with the next one, and lock
+  dropped in the cycle that pops a mixed column, with a sync column already
+  held judged at once. A four-character skew at two characters a cycle now
+  stays locked, a backlog after a reset no longer keeps the link unlocked,
+  and the SR column after a mixed column locks.
+* Error table. Read A and read B look an entry up only while it belongs to
+  the codeword that they pass, so a full codeword is no longer marked late by
+  an earlier holder of its id.
+* OSD. Positions of the next word are counted in the last video header's
+  format, and the early drop loads its enable and ``win_x1`` with the frame
+  number, so no word of a new frame is dropped against the old frame's
+  format or edge.
+* Audio replacement. A packet gate after the parser holds audio packets of one
+  to four columns until their last payload column, and lets them through
+  whole only when every payload column is in time. A pause inside a packet
+  now leaves it unchanged on every lane, with ``repl_dropped`` and its COPY
+  packet saying so, where release 1.4 left it replaced on some lanes.
+* Latency. Read B is 8 cycles later, so the decision loop has room for the
+  gate: ``L`` is 230 cycles (222 in release 1.4), ``D_B`` 216,
+  ``SPLICE_DEADLINE`` 29, ``TOP_LOOP`` 9 and the splice queue 48 decisions.
+  Your transmit PHY sees every lane 8 cycles later than before, still equal
+  on all eight lanes.
+* Outline. The top grows to 339.012 x 374.76 um (329.886 x 363.96 um in
+  release 1.4) for its larger band. West and south pins stay, north pins move
+  up by 10.8 um and east pins east by 9.126 um, each keeping its place along
+  its edge. The partition's outline and pins do not change.
+* The partition's SRAM clock leaves are taken from the ungated tree only.
+* Spares: 40 clusters in the partition and 100 in the top, placed anew on
+  the new layouts.
+
+Figures
+~~~~~~~
+
+The partition (run lane-18): SIGNOFF PASS, setup +33.0 ps at SS, hold
++9.7 ps at FF, 28,526 cells, 28.52 mW, drop 0.26% on each rail, coverage
+99.8% and 98.5%, mutants 28 of 30 and 17 of 20, latency 230 cycles with no
+spread and 49.51 cycles a codeword. The top (run top-29): not signed off.
+Setup misses by 24.3 ps at SS on OpenRCX's extraction after its sign-off ECO
+round and spares, hold +10.5 ps, die area 127,048 um2 against a goal of
+122,000 um2, and its whole sign-off run stopped at the machine's memory
+limit before its timing checks. The README lists what is open.
+
+Views and manifest
+~~~~~~~~~~~~~~~~~~
+
+``make handoff`` builds release 1.5's files in ``build/handoff-1.5`` with
+``MANIFEST.txt``, and ``make views-1.5`` renews the committed abstracts and
+timing models in ``views/release-1.5``.
+
 1.4
 ---
 

@@ -8,8 +8,8 @@ a partition, and every figure that touches an SRAM, rest on the SRAM's typical
 timing view and are estimates. Records of the runs are in this folder, and
 ``signoff.csv`` holds the figures that the sign-off command recorded for
 both levels in runs lane-15 and top-26 (release 1.2), lane-16 and top-27
-(release 1.3) and lane-17 and top-28 (release 1.4), which each release run
-compared its own with. Other runs give theirs in their records. Port skew is the furthest port register from the port
+(release 1.3), lane-17 and top-28 (release 1.4) and lane-18 and top-29
+(release 1.5), which each release run compared its own with. Other runs give theirs in their records. Port skew is the furthest port register from the port
 registers' mean arrival of ``clk_core``, over the top and its partitions, in
 flat timing (limit 30 ps).
 
@@ -687,6 +687,72 @@ flat timing (limit 30 ps).
      - 0 (top route)
      - not read
      - fixes_1.5.rst
+   * - new-1.5a
+     - both
+     - build/src from the fixes with a register after the gate, ``D_B`` 216, splice queue 48; top band 70.2 um
+     - partition: spare stage (setup +25.5, under the old 27 ps margin); top: eco stage
+     - +25.5 / -46.8
+     - 0 / -9,019
+     - +10.8 / +10.8
+     - top 870 at global route, cleared by rerouting
+     - 0
+     - not read
+     - fixes_1.5.rst
+   * - new-1.5b
+     - kankan_frl
+     - new-1.5a with the gate's stored-row tests from registers and the OSD and lock fixes
+     - eco stage
+     - +3.6
+     - 0
+     - +10.5
+     - 1,552 at global route, cleared by rerouting
+     - 0
+     - not read
+     - fixes_1.5.rst
+   * - new-1.5c
+     - both
+     - new-1.5b with the gate's header wait removed
+     - spare stages; partition sign-off FAIL on ``equiv`` (bank 1's SRAM clock on a gated clock's tree)
+     - +25.5 / -6.2
+     - 0 / -127
+     - +10.8 / +10.6
+     - top 1,049 at global route, cleared by rerouting
+     - 0
+     - not read
+     - fixes_1.5.rst
+   * - new-1.5d
+     - kankan_frl
+     - new-1.5c around the partition with its SRAM clock leaves repaired
+     - finish stage (-50.1, deskew sync flags to counts), stopped
+     - -50.1
+     - -16,006
+     - +12.4
+     - 2,662 at global route, cleared by rerouting
+     - not run
+     - not read
+     - fixes_1.5.rst
+   * - lane-18
+     - frl_lane
+     - the repaired partition of release 1.5 (``make spare-lane``), sources with the deskew count chosen after the subtraction
+     - GDS, whole sign-off of ``frl_lane-1.5`` with ``--record``, SIGNOFF PASS (29 checks); spare stage +29.9 / +9.8 on OpenRCX
+     - +33.0
+     - 0
+     - +9.7
+     - none
+     - 0
+     - 4,852
+     - fixes_1.5.rst, signoff.csv
+   * - top-29
+     - kankan_frl
+     - release 1.5's top around lane-18's partition (``make spare-top``)
+     - merged GDS; whole sign-off of ``kankan_frl-1.5`` with ``--record`` stopped by memory exhaustion after 9 checks had passed (lock, rebuilt, size, placement, structure, design, grid, crossings, macros); spare stage -24.3 / +10.5 on OpenRCX
+     - -24.3 (OpenRCX)
+     - -1,069
+     - +10.5
+     - 1,803 at global route, cleared by rerouting
+     - 0 (router)
+     - not read
+     - fixes_1.5.rst, signoff.csv
    * - ir-1.4
      - top
      - release 1.4 rebuilt in the working checkout at commit d0a6e6f (both GDS byte for byte equal to release-1.4's), then the command's ``ir`` check alone

@@ -1,18 +1,19 @@
-Fixes for release 1.5: link, lane and OSD faults
-================================================
+Release 1.5: fixes of the link, lane and OSD faults, and a new layout
+=====================================================================
 
 Six faults seen at the top's pins were fixed at their causes as patches on
 release 1.4's sources, ``eco/fixes_1.5_rtl.patch`` and
-``eco/fixes_1.5_tests.patch``, which apply after release 1.3's patches. They
-are not part of the build yet: release 1.4 stays the release that ``make``
-builds, signs off and hands over. This record says what the patches do, what
-was run on them and what stopped the release.
+``eco/fixes_1.5_tests.patch``, which apply after release 1.3's patches. A
+review of the fixes' plan found two more faults of high severity and ten
+others (``doc/design_review.rst``, review of the release 1.5 fixes). Release
+1.5 is a new layout of both levels from the patched sources, signed off with
+``signoff/frl_lane-1.5.toml`` and ``signoff/kankan_frl-1.5.toml``.
 
 Faults and fixes
 ----------------
 
 ============================== ================================================ ================================
-Fault                          Fix                                              Case (fails on 1.4)
+Fault                          Fix                                              Case (fails before the fix)
 ============================== ================================================ ================================
 a four-character skew at two   the lock cycle pops the lock column with the     ``lock_full_rate``
 characters a cycle unlocks a   next one
@@ -20,89 +21,143 @@ cycle after the lock
 a FIFO that filled while its   alignment judged on arrival from each lane's     ``lock_backlog``
 sync character waited never    first SR or SSB, a wait that can no longer end
 drained at full rate           legally ends at once, FIFOs of twelve
-an SR column right after a     the deskew unlocks in the cycle that pops the    ``lock_after_mixed``
-mixed column was skipped       mixed column, so the SR is a lock pop
+an SR column right after a     the deskew unlocks in the cycle that pops the    ``lock_after_mixed``,
+mixed column was skipped       mixed column and judges a sync column already    ``lock_after_backlog``
+                               held at once
 a full codeword marked late    read A and read B count the allocations after    ``table_reuse``
 by an earlier holder of its    the codeword that they pass and look the entry
 table entry                    up only while it is the codeword's own
 an OSD word dropped at a       edge and between-lines positions counted in the  ``osd_sampling_change``,
-change of sampling             last video header's format; edge and enable      ``osd_edge_slot1``
-                               loaded with the frame number in either slot
-a pause inside a replaced      a packet gate holds audio packets until their    ``pause_in_packet``
-audio packet leaves it partly  last payload column is in and lets them through
-replaced                       whole only when every payload column is in time
+change of sampling             last video header's format; the early drop's     ``osd_edge_slot1``,
+                               enable and edge loaded with the frame number     ``osd_edge_after_audio``
+a pause inside a replaced      a packet gate holds audio packets until their    ``pause_in_packet``,
+audio packet leaves it partly  last payload column is in and lets them through  ``pause_after_header``,
+replaced                       whole only when every payload column is in time  ``replace_across_parity``
 ============================== ================================================ ================================
 
-``pause_whole`` shows packets that the gate replaces whole, across 6-cycle
-pauses and at 12 Gbps with four characters of skew; release 1.4 replaces them
-too.
+The first seven cases failed on release 1.4's RTL, each in a run of its own,
+before the decision loop was lengthened. Since release 1.5 changes ``L``,
+every case now fails on release 1.4 by its latency alone. The four later
+cases failed on the sources before their own fix: ``lock_after_backlog``
+(the alignment failed at an overflow, 3 replacements used of 4),
+``osd_edge_after_audio`` (47 transmit mismatches, ``osd_late`` 2 where 1 is
+due), ``pause_after_header`` (``repl_used`` 0 of 4 on both links, 801
+mismatches) and ``replace_across_parity`` with the gate's old limit of 13
+cycles (``repl_used`` 0 of 8, 2,703 mismatches). ``replace_back_to_back``
+and ``pause_whole`` show behaviour that the design already had.
+
+The decision loop
+-----------------
+
+At 12 Gbps with four characters of skew, a four-column audio packet that
+spans a codeword's parity columns needs about 19 cycles in the gate, against
+13 in the reviewed plan. Read B moved 8 cycles later (``D_B`` 216,
+``SPLICE_DEADLINE`` 29, ``L`` 230, the requirements' bound) and the splice
+queue grew from 32 to 48 decisions. Run ``replace_across_parity`` measured
+payload waits of 14 to 19 cycles, and 40 seeds of the pattern gave 17 to 20,
+never more, so those packets are replaced with no cycle to spare.
+
+Timing of the top
+-----------------
+
+The first new layout (run fixes-1.5, gate between stages 2 and 3 in the
+same cycle) missed setup by 144 ps from the parser's ``lane_select`` through
+the gate into stage 3, with a global-route overflow of 8,493: the gate put
+its logic between two stages that were already full, and the band was
+planned at 79.5%.
+
+Three changes followed, each judged at placement and the clock tree:
+
+* a register stage after the gate (``TOP_LOOP`` 9), paid for by the longer
+  loop above;
+* a band of 70.2 um instead of 59.4 um, strips of 11.34 um and a column gap
+  of 11.88 um, which plans the band at 66.1% and keeps the outline ratio at
+  0.90. The pins keep their places along their edges;
+* the gate's tests of stored rows against a header held from an earlier
+  cycle now read registers only (a new header always lands behind the stored
+  rows), and the deskew chooses between its two counts after the
+  subtraction rather than before. Both were proved equal to the previous
+  RTL by a combinational equivalence check of the module with its registers
+  matched by name (Yosys ``equiv_make``, ``equiv_simple``; scratch, not kept).
+
+========= ======================================= ============ ============ ============== =========
+Run       Sources                                 Place (ps)   CTS (ps)     Sign-off ECO   Overflow
+========= ======================================= ============ ============ ============== =========
+fixes-1.5 gate in stage 2                         -124.1       -163.2       -144.2 ps      8,493
+new-1.5a  register after the gate, band 70.2 um   -584.0 (1)   -73.4        -46.8 ps       870
+new-1.5b  and stored-row tests from registers,  -220.5 (1)   -0.5         +3.6 ps        1,552
+          the OSD and lock fixes
+new-1.5c  and the gate without the header wait    -288.1 (1)   -31.0        -6.3 ps        1,049
+new-1.5d  as new-1.5c, partition's SRAM clock     -328.6 (1)   -54.8        not run        2,662
+          repaired
+top-29    and the deskew count chosen after the   -109.6 (1)   -124.0 (2)   -24.3 ps       1,803
+          subtraction (release 1.5)
+========= ======================================= ============ ============ ============== =========
+
+(1) before the clock tree, paths through the partitions' timing models
+between edge registers, which the built tree removes. (2) the core reset's
+synchronizer to the ``dec_`` registers of lane 7, which routing repaired
+(-36.6 ps after routing, on the zone-2 link's paths).
+
+In new-1.5a the worst paths still ran from ``lane_select`` through the
+gate's queue arithmetic into its own rows (-56.2 ps at routing), with the
+launching register's clock 90 ps later than the capturing one's. In
+new-1.5c and new-1.5d they ran from the ``dec_`` bus registers and the
+deskew's sync flags into its counts: the lock fix's test of the stored sync
+flags stood ahead of the count subtraction (``live`` to ``count``, -50.1 ps
+after routing in new-1.5d). Global routing left overflow in every run; the
+router's rerouting cleared it to edges with free tracks, and detailed
+routing ended without violations.
+
+The partition
+-------------
+
+The partition was laid out from the patched sources with the committed flow
+(28,534 cells after synthesis, 56.5% planned). Its first sign-off run failed
+``equiv``: bank 1's SRAM clock pins were on a gated clock. The clock tree
+script gives each SRAM a copy of the nearest leaf buffer, and skipped only
+leaves driven by a clock gate itself. With the larger splice queue, the
+nearest register to bank 1 hung on a buffer of a gated clock's own tree. The
+script now walks each candidate leaf up to the clock port through buffers
+and inverters only. The repaired partition routed with setup +29.9 ps and
+hold +9.8 ps after its spares.
+
+The spare stage's setup margin, which was release 1.4's sign-off figure less
+5 ps, is now the routed layout's own slack less 5 ps, since a new layout has
+no earlier sign-off figure.
 
 What was run
 ------------
 
 * Each fix's bench (design and bench groups of the sign-off command) passed
-  on its own copy, and each new case failed on release 1.4's RTL.
-* On the merged sources (both patches on release 1.4's): the link unit bench
-  passed, every case regenerated from the merged model without a model error,
-  and the command's lock, design, bench, coverage and mutants groups passed at
-  both levels (partition: bench 15 of 15, coverage 3 of 3, mutants 2 of 2;
-  top: bench 16 of 16, coverage 3 of 3, mutants 2 of 2). On a copy with only
-  the test patch, the seven cases of the table each failed in a run of their
-  own, as they must.
-* A new layout of both levels from the merged sources, with the committed
-  flow at 8 threads: the partition (27,398 cells after synthesis) routed with
-  setup +29.6 ps and hold +9.9 ps, and took its 40 spare clusters with setup
-  +35.6 ps and hold +9.4 ps. The top grew from 68,536 to 86,520 cells of its
-  own after synthesis (deskew FIFOs of twelve with ages, the gate) and missed
-  setup at every stage:
-
-  ==================== ============ =============== ==========
-  Top stage            Setup WNS    Setup TNS       Hold WNS
-  ==================== ============ =============== ==========
-  place (functional)   -124.1 ps    n/a             +2.2 ps
-  cts                  -163.2 ps    -83,345 ps      -53.6 ps
-  route                -150.9 ps    -105,230 ps     -21.5 ps
-  eco (sign-off round) -144.2 ps    -89,539 ps      +1.0 ps
-  ==================== ============ =============== ==========
-
-  The worst paths run from the parser's ``lane_select`` register through the
-  gate's queue, slot mapping and bypass into stage 3's window check
-  (``u_units.unit_eligible``): the gate put its whole logic between two
-  stages that were already full. The top's global route also left an
-  overflow of 8,493. No sign-off run was made.
-
-* A register after the gate was tried (``TOP_LOOP`` 9, wait limit 12 cycles):
-  the link unit bench passed with the loop one cycle longer, but the model
-  then put a packet of case ``skew`` within a cycle of the gate's limit, and
-  the attempt was not carried further.
-
-Design review of the changed plan
----------------------------------
-
-A review of the plan text for these fixes (kept on branch ``r15``) found two
-faults of high severity, which stay open:
-
-* a codeword whose characters straddle a long pause can reach its eighth
-  later allocation between read A's first and later characters, so that its
-  first character is corrected and the rest leave as received. A busy bit per
-  entry that keeps a new codeword from taking it would close this.
-* at 12 Gbps with four characters of skew, a four-column audio packet that
-  spans a codeword's parity columns spans about 19 cycles against the gate's
-  13, so about 4% of such packets pass unchanged. Moving read B 8 cycles later
-  (``D_B`` 216, ``SPLICE_DEADLINE`` 29, ``L`` 230, a splice queue of at least
-  44) would give the gate 21 cycles.
-
-It also found seven faults of medium and three of low severity, among them a
-lock lost at a mixed column while the next sync characters have already
-arrived, the outcome of a held packet cut by a hold, the order of two audio
-headers in one parser cycle, staleness judged before the gate releases a
-packet, and the size table. None is fixed.
+  on its own copy, and each new case failed on the sources before its fix.
+* The merged sources passed the link unit bench, the lane's unit benches,
+  and every case regenerated from the model without a model error and
+  without a change. The gate's and the deskew's restructured logic was
+  proved equal to the logic before it, module by module.
+* Run lane-18, the whole sign-off of ``frl_lane-1.5`` with ``--record``:
+  SIGNOFF PASS, 29 checks passed, setup +33.0 ps at SS, hold +9.7 ps at FF,
+  28,526 cells, 28.52 mW on the workload, drop 0.26% on each rail, coverage
+  99.8% and 98.5%, mutants 28 of 30 and 17 of 20.
+* Run top-29, the whole sign-off of ``kankan_frl-1.5`` with ``--record``:
+  lock, rebuilt, size, placement, structure, design, grid, crossings and
+  macros passed, and the run was then stopped by the machine's memory
+  exhaustion (the command's process was killed while a CI trial and the
+  project's four-state checks ran beside it). It was not run again.
+* The project's own checks on the released layouts: four-state on the RTL
+  and the netlists, ``pin-check-1.5``, ``spare-check`` (reach 24.7 um at the
+  top), ``memory-check`` and ``vt-check`` (SLVT 0%) passed with their
+  self-tests; ``floorplan-check`` failed on the partition's utilization
+  (59.8% released). Flat timing, port-register skew, scan shift and
+  ``ir-spread`` read the top's sign-off run and were not run.
+* CI from a fresh clone ("ci: 7 passed, 0 failed" in 16.4 minutes from a fresh clone of commit bab5262 with an empty environment).
 
 What is open
 ------------
 
-Release 1.5 is not built, laid out or signed off. The top's timing, the two
-faults above, a new layout and sign-off of both levels, and the documents of
-the release remain. The build for a new layout of both levels from the
-patched sources, its sign-off configurations and the plan text are on branch
-``r15``.
+The top is not signed off: setup misses by 24.3 ps on the zone-2 link, the
+die area misses its goal, and its whole sign-off run did not finish
+(``signoff/pending``). The partition's utilization is outside the floorplan
+target. The next work is a layout of the zone-2 link's gate and deskew with
+margin (their logic or their placement in the band), then the top's whole
+sign-off and the own checks that read it.

@@ -44,6 +44,21 @@ frl_lane-1.4,setup_slack_ns,0.033265
 frl_lane-1.4,synth_cells,27523
 frl_lane-1.4,timed_endpoints,16832
 frl_lane-1.4,wire_length_um,172783
+frl_lane-1.5,bench_codeword_cycles,49.51
+frl_lane-1.5,bench_latency_cycles,230
+frl_lane-1.5,bench_latency_spread_cycles,0
+frl_lane-1.5,cell_area_um2,4851.96
+frl_lane-1.5,core_area_um2,9129.53
+frl_lane-1.5,die_area_um2,10048.4
+frl_lane-1.5,excepted_endpoints,0
+frl_lane-1.5,exceptions,2
+frl_lane-1.5,hold_slack_ns,0.009727
+frl_lane-1.5,period_ns,0.943
+frl_lane-1.5,power_mw,28.5154
+frl_lane-1.5,setup_slack_ns,0.033015
+frl_lane-1.5,synth_cells,28532
+frl_lane-1.5,timed_endpoints,18344
+frl_lane-1.5,wire_length_um,172107
 kankan_frl,bench_codeword_cycles,49.51
 kankan_frl,bench_latency_cycles,222
 kankan_frl,bench_latency_spread_cycles,0
