@@ -745,8 +745,8 @@ flat timing (limit 30 ps).
    * - top-29
      - kankan_frl
      - release 1.5's top around lane-18's partition (``make spare-top``)
-     - merged GDS; whole sign-off of ``kankan_frl-1.5`` with ``--record`` stopped by memory exhaustion after 9 checks had passed (lock, rebuilt, size, placement, structure, design, grid, crossings, macros); spare stage -24.3 / +10.5 on OpenRCX
-     - -24.3 (OpenRCX)
+     - merged GDS; whole sign-off of ``kankan_frl-1.5``: a first run stopped by memory exhaustion, a second run alone with 20 checks passed, ``ir`` failed (3.69% / 3.09%) and setup -22.3 ps in its timing engine when the session ended; spare stage -24.3 / +10.5 on OpenRCX
+     - -22.3 (sign-off timing; -24.3 OpenRCX)
      - -1,069
      - +10.5
      - 1,803 at global route, cleared by rerouting

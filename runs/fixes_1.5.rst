@@ -85,7 +85,7 @@ Run       Sources                                 Place (ps)   CTS (ps)     Sign
 ========= ======================================= ============ ============ ============== =========
 fixes-1.5 gate in stage 2                         -124.1       -163.2       -144.2 ps      8,493
 new-1.5a  register after the gate, band 70.2 um   -584.0 (1)   -73.4        -46.8 ps       870
-new-1.5b  and stored-row tests from registers,  -220.5 (1)   -0.5         +3.6 ps        1,552
+new-1.5b  and stored-row tests from registers,    -220.5 (1)   -0.5         +3.6 ps        1,552
           the OSD and lock fixes
 new-1.5c  and the gate without the header wait    -288.1 (1)   -31.0        -6.3 ps        1,049
 new-1.5d  as new-1.5c, partition's SRAM clock     -328.6 (1)   -54.8        not run        2,662
@@ -143,7 +143,13 @@ What was run
   lock, rebuilt, size, placement, structure, design, grid, crossings and
   macros passed, and the run was then stopped by the machine's memory
   exhaustion (the command's process was killed while a CI trial and the
-  project's four-state checks ran beside it). It was not run again.
+  project's four-state checks ran beside it). A second run, alone, passed
+  20 checks before the session's time ran out (LVS, equiv, bench, coverage,
+  electrical and routing among them), failed ``ir`` (3.69% VDD, 3.09% VSS,
+  peaks inside ``u_lane5`` and ``u_lane6``), and its timing engine read
+  setup -22.3 ps at SS (``u_link_zone2.u_parser.lane_select`` to
+  ``u_link_zone2.u_gate.row_slack[2][0]``, 143 endpoints below zero). Slack,
+  clocks, DRC, mutants, levels and goals gave no verdict in the session.
 * The project's own checks on the released layouts: four-state on the RTL
   and the netlists, ``pin-check-1.5``, ``spare-check`` (reach 24.7 um at the
   top), ``memory-check`` and ``vt-check`` (SLVT 0%) passed with their
@@ -156,8 +162,8 @@ What is open
 ------------
 
 The top is not signed off: setup misses by 24.3 ps on the zone-2 link, the
-die area misses its goal, and its whole sign-off run did not finish
-(``signoff/pending``). The partition's utilization is outside the floorplan
+die area misses its goal, the command's drop check fails inside two
+partitions, and its whole sign-off run did not finish (``signoff/pending``). The partition's utilization is outside the floorplan
 target. The next work is a layout of the zone-2 link's gate and deskew with
 margin (their logic or their placement in the band), then the top's whole
 sign-off and the own checks that read it.
