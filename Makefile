@@ -171,8 +171,14 @@ $(BUILD)/$(1)/$(3).odb: $(BUILD)/$(1)/$(3).stamp $(BUILD)/$(1)/$(2).odb
 	$$(call route_stage,$(1),$(3))
 endef
 
-# The top is laid out around the partition's abstract and timing views, which its placement writes first
-VIEWS_kankan_frl := $(BUILD)/frl_lane/place.odb
+# The stage that each level signs off and hands over: the top's sign-off ECO
+# round follows its finish stage
+FINAL_frl_lane := finish
+FINAL_kankan_frl := eco
+
+# The top is laid out around the partition's abstract and timing views of its final stage,
+# so that a build from empty never lays the top out on the placed partition's views
+VIEWS_kankan_frl := $(BUILD)/frl_lane/$(FINAL_frl_lane).odb
 ROUTER_INPUTS_kankan_frl = $(wildcard $(BUILD)/frl_lane/frl_lane.lef $(BUILD)/frl_lane/frl_lane_*.lib) tests/cases/pins_1.1/kankan_frl.pins
 ROUTER_ENV_kankan_frl := BLOCK_DIR=$(BUILD)/frl_lane
 
@@ -184,10 +190,6 @@ $(foreach level,$(LEVELS),$(eval $(call stage_rules,$(level),cts,route)))
 $(foreach level,$(LEVELS),$(eval $(call stage_rules,$(level),route,finish)))
 $(eval $(call stage_rules,kankan_frl,finish,eco))
 
-# The stage that each level signs off and hands over: the top's sign-off ECO
-# round follows its finish stage
-FINAL_frl_lane := finish
-FINAL_kankan_frl := eco
 eco-kankan_frl: $(BUILD)/kankan_frl/eco.odb
 
 synth: $(addprefix synth-,$(LEVELS))
