@@ -1060,18 +1060,21 @@ and the band along the north edge holds the rest of the top's cells:
 The band was sized in release 1.1 for the top's cells with scan at 65%
 utilization, which gave 59.4 um, and releases 1.2 to 1.4 kept that height and
 the outline. Release 1.5's deskew FIFOs and packet gates raise the top's
-cells with scan to 15,522 um2, which would fill that band to 79.5%, and the
-global route of such a layout overflowed by 8,493. Release 1.5 therefore
-raises the band to 70.2 um and widens the strips from 8.64 um and the column
-gap from 8.1 um, which keeps the outline ratio at 0.90 while the band is
-planned at 66.1%. The die is 339.012 x 374.76 um. Pins keep their place along
+cells with scan to 15,801 um2, which would fill that band to 81.7%, and the
+global route of an earlier state of the fixes planned at 79.5% overflowed by
+8,493. Release 1.5 therefore raises the band to 70.2 um and widens the
+strips from 8.64 um and the column gap from 8.1 um, which keeps the outline
+ratio at 0.90 while the band is planned at 67.2%. The outline that the die
+area goal allows with release 1.4's strips and gap (a band of 65.07 um)
+plans the band at 74.6%, and its layout missed setup by 36.6 ps after
+routing. The die is 339.012 x 374.76 um. Pins keep their place along
 their edges, so the north edge's pins move up by 10.8 um and the east edge's
 pins east by 9.126 um, and the west and south pins stay where they were.
 
 Each partition has a 1 um keep-out. The channel between the two columns has no
 rows at all, and the row channels carry soft blockages, which global placement
 keeps clear while repair buffers and legalization may use them. The top is
-placed at a target density of 0.75, above the band's planned 66%. These measures keep
+placed at a target density of 0.75, above the band's planned 67%. These measures keep
 the band's logic in the band and the buses of rows 1 to 3 on M7 over the
 partitions. With rows between the columns, the repair buffers of those buses
 (about 900) were placed in that channel, and global routing overflowed there

@@ -45,6 +45,12 @@ What changed, and why
 * The partition's SRAM clock leaves are taken from the ungated tree only.
 * Spares: 40 clusters in the partition and 100 in the top, placed anew on
   the new layouts.
+* Timing of the link. The packet gate writes every input column into its
+  rows, also one that leaves at once, and the deskew's search for each
+  lane's first sync character runs once for each value of the two flags that
+  land in the cycle. Neither changes what you see at the pins.
+* Bench. Case ``lock_mixed_sync`` checks that an alignment of SR and SSB
+  characters is refused.
 
 Figures
 ~~~~~~~
@@ -52,11 +58,13 @@ Figures
 The partition (run lane-18): SIGNOFF PASS, setup +33.0 ps at SS, hold
 +9.7 ps at FF, 28,526 cells, 28.52 mW, drop 0.26% on each rail, coverage
 99.8% and 98.5%, mutants 28 of 30 and 17 of 20, latency 230 cycles with no
-spread and 49.51 cycles a codeword. The top (run top-29): not signed off.
-Setup misses by 24.3 ps at SS on OpenRCX's extraction after its sign-off ECO
-round and spares, hold +10.5 ps, die area 127,048 um2 against a goal of
-122,000 um2, and its whole sign-off run stopped at the machine's memory
-limit before its timing checks. The README lists what is open.
+spread and 49.51 cycles a codeword; run lane-19 rebuilt it from an empty
+build folder and read the same. The top (run top-30): not signed off. Setup
++4.0 ps at SS and hold +4.9 ps at FF on the sign-off command's timing, 89,830
+cells, 276.4 mW, DRC and LVS clean. Its die area of 127,048 um2 misses the
+goal of 122,000 um2, the command's drop check reads 3.69% on VDD against
+2.0%, and its fault check finds one deliberate fault caught by another run
+than the one named for it. The README lists what is open.
 
 Views and manifest
 ~~~~~~~~~~~~~~~~~~

@@ -764,3 +764,80 @@ flat timing (limit 30 ps).
      - n/a
      - n/a
      - this table
+   * - rebuild-29
+     - both
+     - run top-29's sources and scripts rebuilt from an empty build folder, at commit 08a3321 and then with the top waiting for the partition's finish stage (commit bafb36d)
+     - spare stages; the first build laid the top out on the placed partition's views (-845.9 at the clock tree) and was stopped
+     - -24.3
+     - -1,070
+     - +10.5
+     - 1,803 at global route, cleared by rerouting
+     - 0
+     - not read
+     - fixes_1.5.rst
+   * - new-1.5e
+     - kankan_frl
+     - top-29 with the gate's rows written for every input column and the deskew's search once for each value of its two landing flags
+     - eco stage
+     - +0.4
+     - 0
+     - +6.4
+     - 1,117 at global route, cleared by rerouting
+     - 0
+     - not read
+     - fixes_1.5.rst
+   * - new-1.5f
+     - kankan_frl
+     - new-1.5e with the count behind the first flag kept as a thermometer
+     - eco stage, stopped before its repair (-52.8)
+     - -52.8
+     - -30,732
+     - +11.6
+     - not kept
+     - not run
+     - not read
+     - fixes_1.5.rst
+   * - outline-1.5
+     - kankan_frl
+     - top-30's sources in an outline of 329.886 x 369.63 um (strips 8.64 um, column gap 8.1 um, band 65.07 um)
+     - finish stage
+     - -36.6
+     - -5,815
+     - +5.2
+     - 3,238 at global route, cleared by rerouting
+     - 0
+     - not read
+     - fixes_1.5.rst
+   * - lane-19
+     - frl_lane
+     - lane-18's partition rebuilt from an empty build folder (views equal to the committed ones)
+     - whole sign-off of ``frl_lane-1.5`` with ``--record``, SIGNOFF PASS (29 checks)
+     - +33.0
+     - 0
+     - +9.7
+     - none
+     - 0
+     - 4,852
+     - signoff.csv
+   * - top-30
+     - kankan_frl
+     - release 1.5's top with the gate's rows written for every input column and the deskew's one-hot search (commit 44000a9), around lane-19's partition (``make spare-top``)
+     - merged GDS; whole sign-off of ``kankan_frl-1.5`` with ``--record``: 27 checks passed, FAIL on mutants (25 of 30) and faults (``copy_small_buffer``), open ``ir`` (3.69% / 3.09%, tool row) and ``goals`` (die area); ECO round +3.4 and spare stage +3.3 / +10.0 on OpenRCX
+     - +4.0 (sign-off timing)
+     - 0
+     - +4.9
+     - 1,772 at global route, cleared by rerouting
+     - 0 (router), DRC check passed
+     - 19,705
+     - fixes_1.5.rst, signoff.csv
+   * - mut-30
+     - kankan_frl
+     - top-30's sources with cases ``lock_mixed_sync`` and ``table_reuse_zone``
+     - lock, design, bench, coverage and mutants of ``kankan_frl-1.5`` alone: all passed, mutants 26 of 30 and 15 of 20
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - fixes_1.5.rst

@@ -91,13 +91,22 @@ new-1.5c  and the gate without the header wait    -288.1 (1)   -31.0        -6.3
 new-1.5d  as new-1.5c, partition's SRAM clock     -328.6 (1)   -54.8        not run        2,662
           repaired
 top-29    and the deskew count chosen after the   -109.6 (1)   -124.0 (2)   -24.3 ps       1,803
-          subtraction (release 1.5)
+          subtraction
+new-1.5e  and the gate's rows written for every   +21.3        -29.2        +0.4 ps        1,117
+          input column, the deskew's search once
+          for each value of its two landing flags
+new-1.5f  and the count behind the first flag     -271.2 (1)   -68.1        -52.8 ps (3)   not kept
+          kept as a thermometer
+top-30    new-1.5e with the one-hot search and    -120.2 (1)   -40.2        +3.4 ps        1,772
+          the pops on the first two flags
+          (release 1.5)
 ========= ======================================= ============ ============ ============== =========
 
 (1) before the clock tree, paths through the partitions' timing models
 between edge registers, which the built tree removes. (2) the core reset's
 synchronizer to the ``dec_`` registers of lane 7, which routing repaired
-(-36.6 ps after routing, on the zone-2 link's paths).
+(-36.6 ps after routing, on the zone-2 link's paths). (3) before the ECO
+round's repair, which was stopped (TNS -30,732 ps).
 
 In new-1.5a the worst paths still ran from ``lane_select`` through the
 gate's queue arithmetic into its own rows (-56.2 ps at routing), with the
@@ -108,6 +117,47 @@ flags stood ahead of the count subtraction (``live`` to ``count``, -50.1 ps
 after routing in new-1.5d). Global routing left overflow in every run; the
 router's rerouting cleared it to edges with free tracks, and detailed
 routing ended without violations.
+
+The top of run top-29 was built again from an empty folder and first came
+out 846 ps short at the clock tree: the top's floorplan waited only for the
+partition's placement, whose stage writes early views, so the whole top was
+laid out around the placed partition's clock pins (1.46 ns of latency). The
+top's floorplan now waits for the partition's finish stage, and the rebuilt
+top read -24.3 ps again after its ECO round, the figure of run top-29.
+
+Both loops were then shortened in the RTL, with no change of function:
+
+* the packet gate writes every input column into the row behind the stored
+  ones, also a column that leaves in the same cycle, which the read pointer
+  passes over. The row writes and their clock gates then wait for the input
+  alone, not for the release decision. A side-by-side simulation of the
+  earlier and the new gate on random columns, audio headers of every
+  length, waits and resets agreed on every output in 10 million cycles over
+  10 seeds (scratch, not kept); a copy that skipped one write differed after
+  703 cycles.
+* the deskew runs its search for each lane's first live SR or SSB once for
+  each value of the two flags that land at ``count`` and ``count + 1``, and
+  those flags, which come from the input's code compare, only choose among
+  the results. The search takes the lowest flag as a one-hot vector, and the
+  pops read the flags at the first two places directly. Yosys
+  ``equiv_make``, ``equiv_simple`` and ``equiv_induct`` proved the module
+  equal to the earlier one with its registers matched by name (4,253 of
+  4,253 points, scratch, not kept), and the same proof left 16 points
+  unproven on a copy with an error in the count behind the flag.
+
+A variant that kept the count behind the first flag as a thermometer
+(new-1.5f) needed no subtraction after the search but raised the top by
+6,400 cells, and its loop came out longer. In run top-30 the worst paths
+run from the main link's deskew counts into its ages (+3.4 ps after the
+ECO round on OpenRCX's extraction, +3.3 ps after the spares), with the
+launching register's clock about 70 ps later than the capturing one's,
+where their branches part at the tree's first level.
+
+A trial of the outline that the die area goal allows (strips of 8.64 um, a
+column gap of 8.1 um and a band of 65.07 um, 329.886 x 369.63 um, 121,936
+um2) planned the band at 74.6% with top-30's sources. Its global route
+overflowed by 3,238 and the deskew's loop missed by 36.6 ps after routing,
+so that outline was not taken.
 
 The partition
 -------------
@@ -126,6 +176,39 @@ The spare stage's setup margin, which was release 1.4's sign-off figure less
 5 ps, is now the routed layout's own slack less 5 ps, since a new layout has
 no earlier sign-off figure.
 
+Mutants of the top
+------------------
+
+The new deskew logic moved the top's draw of mutants. In run top-30 the
+bench caught 25 of 30 over all modules against 26 needed:
+
+* a mutant that makes the deskew take each lane's sync code from the result
+  for a live flag at ``count + 1`` survived. Working it through showed a gap
+  in the bench: no case offered an alignment of SR and SSB characters, which
+  the deskew must refuse. Case ``lock_mixed_sync`` sends eight such columns
+  to each unlocked link before its first super block and expects
+  ``link_unlock`` at 8 and a lock at the first SR; it fails on a copy whose
+  code select is taken from the wrong place (transmit mismatches from cycle
+  670). The drawn mutant itself still passes it: with live flags only below
+  ``count`` or at the two landing places, the variant with a flag at
+  ``count + 1`` finds the same first flag whenever any lane holds one, so it
+  changes no output that the RTL can reach (argued, not proved).
+* a mutant of read A's count of later codewords (``ahead_a`` of lane 5)
+  needs more than 16 codewords allocated ahead of read A before it shows.
+  Case ``table_reuse_zone`` sends 40 codewords cut short after two
+  characters on zone-2 and then four full codewords with errors, and fails
+  on that mutant.
+* a mutant that drops a gate row's own late flag from the flag's next value
+  changes no output: a row's late flag is set only when its slack is zero,
+  and the slack then stays at zero (argued, not proved).
+* a mutant of the Chien search's slot sum in lane 6 ORs into a slot value
+  that holds nothing else, since each slot selects one place (argued, not
+  proved), and a case with up to five errors in every codeword of every lane
+  did not catch it; that case was not kept.
+* a mutant of the splice queue's window test in lane 4, which inverts the
+  test of a decision ahead of a character where no push lands, passes every
+  top case; it was not worked through further.
+
 What was run
 ------------
 
@@ -140,30 +223,35 @@ What was run
   28,526 cells, 28.52 mW on the workload, drop 0.26% on each rail, coverage
   99.8% and 98.5%, mutants 28 of 30 and 17 of 20.
 * Run top-29, the whole sign-off of ``kankan_frl-1.5`` with ``--record``:
-  lock, rebuilt, size, placement, structure, design, grid, crossings and
-  macros passed, and the run was then stopped by the machine's memory
-  exhaustion (the command's process was killed while a CI trial and the
-  project's four-state checks ran beside it). A second run, alone, passed
-  20 checks before the session's time ran out (LVS, equiv, bench, coverage,
-  electrical and routing among them), failed ``ir`` (3.69% VDD, 3.09% VSS,
-  peaks inside ``u_lane5`` and ``u_lane6``), and its timing engine read
-  setup -22.3 ps at SS (``u_link_zone2.u_parser.lane_select`` to
-  ``u_link_zone2.u_gate.row_slack[2][0]``, 143 endpoints below zero). Slack,
-  clocks, DRC, mutants, levels and goals gave no verdict in the session.
-* The project's own checks on the released layouts: four-state on the RTL
-  and the netlists, ``pin-check-1.5``, ``spare-check`` (reach 24.7 um at the
-  top), ``memory-check`` and ``vt-check`` (SLVT 0%) passed with their
-  self-tests; ``floorplan-check`` failed on the partition's utilization
-  (59.8% released). Flat timing, port-register skew, scan shift and
-  ``ir-spread`` read the top's sign-off run and were not run.
-* CI from a fresh clone ("ci: 7 passed, 0 failed" in 16.4 minutes from a fresh clone of commit bab5262 with an empty environment).
+  a first run was stopped by the machine's memory exhaustion (a CI trial ran
+  beside it), and a second run alone passed 20 checks before the session
+  ended, failed ``ir`` and read setup -22.3 ps at SS.
+* Run lane-19, the whole sign-off of ``frl_lane-1.5`` with ``--record`` on
+  the partition rebuilt from an empty build folder: SIGNOFF PASS with the
+  figures of lane-18.
+* Run top-30, the whole sign-off of ``kankan_frl-1.5`` with ``--record``:
+  27 checks passed, setup +4.0 ps at SS and hold +4.9 ps at FF, 89,830
+  cells, 276.4 mW, DRC and LVS clean. ``goals`` (die area) and ``ir`` stay
+  open under their pending rows, ``mutants`` failed (25 of 30) and
+  ``faults`` failed (``copy_small_buffer`` caught only by the config group's
+  run).
+* Run mut-30, the check of lock, design, bench, coverage and mutants alone
+  with the two new cases: all passed, mutants 26 of 30 and 15 of 20.
+* The project's own checks on top-30 and lane-19: four-state on the RTL and
+  the netlists, flat timing (+3.3 ps setup at SS, +4.5 ps hold at FF),
+  port-register insertion delay (27.9 ps at SS, 18.8 ps at FF, at most 30),
+  scan shift, ``pin-check-1.5``, ``spare-check`` (reach 24.2 um at the top),
+  ``memory-check``, ``vt-check`` and ``ir-spread`` (1.52% VDD, 1.37% VSS with
+  the partitions' pins cut at the M7 pitch) passed with their self-tests;
+  ``floorplan-check`` failed on the partition's utilization (59.8%).
 
 What is open
 ------------
 
-The top is not signed off: setup misses by 24.3 ps on the zone-2 link, the
-die area misses its goal, the command's drop check fails inside two
-partitions, and its whole sign-off run did not finish (``signoff/pending``). The partition's utilization is outside the floorplan
-target. The next work is a layout of the zone-2 link's gate and deskew with
-margin (their logic or their placement in the band), then the top's whole
-sign-off and the own checks that read it.
+The top is not signed off: its die area misses its goal, the command's drop
+check stands as a ``tool:`` row, the fault ``copy_small_buffer`` is no longer
+caught by the copy case, and its whole sign-off has not been run again with
+the two new cases (``signoff/pending``). The partition's utilization is
+outside the floorplan target. Setup at SS is met with 4.0 ps to spare, on
+the main link's deskew loop, where the launching and capturing registers'
+clocks part at the first level of the tree.

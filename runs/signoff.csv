@@ -107,3 +107,19 @@ kankan_frl-1.4,setup_slack_ns,0.032392
 kankan_frl-1.4,synth_cells,68528
 kankan_frl-1.4,timed_endpoints,82854
 kankan_frl-1.4,wire_length_um,992512
+kankan_frl-1.5,bench_codeword_cycles,49.51
+kankan_frl-1.5,bench_latency_cycles,230
+kankan_frl-1.5,bench_latency_spread_cycles,0
+kankan_frl-1.5,cell_area_um2,19705.3
+kankan_frl-1.5,core_area_um2,123983
+kankan_frl-1.5,die_area_um2,127048
+kankan_frl-1.5,excepted_endpoints,48458
+kankan_frl-1.5,exceptions,14
+kankan_frl-1.5,hold_slack_ns,0.004933
+kankan_frl-1.5,max_delays_ns,10.943
+kankan_frl-1.5,period_ns,0.943
+kankan_frl-1.5,power_mw,276.434
+kankan_frl-1.5,setup_slack_ns,0.003969
+kankan_frl-1.5,synth_cells,89830
+kankan_frl-1.5,timed_endpoints,97790
+kankan_frl-1.5,wire_length_um,1.11301e+06
