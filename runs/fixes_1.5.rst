@@ -244,6 +244,8 @@ What was run
   ``memory-check``, ``vt-check`` and ``ir-spread`` (1.52% VDD, 1.37% VSS with
   the partitions' pins cut at the M7 pitch) passed with their self-tests;
   ``floorplan-check`` failed on the partition's utilization (59.8%).
+* CI from a fresh clone of commit ca0fac9 with an empty environment: "ci: 7
+  passed, 0 failed" in 8.1 minutes.
 
 What is open
 ------------
