@@ -841,3 +841,14 @@ flat timing (limit 30 ps).
      - n/a
      - n/a
      - fixes_1.5.rst
+   * - top-31
+     - kankan_frl
+     - top-30's layout with cases ``lock_mixed_sync`` and ``table_reuse_zone`` in the bench (commit 0388aa1)
+     - whole sign-off of ``kankan_frl-1.5`` with ``--record``: 28 checks passed, SIGNOFF OPEN (``ir``, ``goals``, ``faults`` under their pending rows), mutants 26 of 30 and 15 of 20
+     - +4.0 (sign-off timing)
+     - 0
+     - +4.9
+     - as top-30
+     - 0 (router), DRC check passed
+     - 19,705
+     - fixes_1.5.rst, signoff.csv

@@ -244,6 +244,10 @@ What was run
   ``memory-check``, ``vt-check`` and ``ir-spread`` (1.52% VDD, 1.37% VSS with
   the partitions' pins cut at the M7 pitch) passed with their self-tests;
   ``floorplan-check`` failed on the partition's utilization (59.8%).
+* Run top-31, the whole sign-off of ``kankan_frl-1.5`` with ``--record`` on
+  top-30's layout with the two new cases (commit 0388aa1): 28 checks
+  passed, mutants 26 of 30 and 15 of 20, SIGNOFF OPEN with ``ir``, ``goals``
+  and ``faults`` open under their pending rows.
 * CI from a fresh clone of commit ca0fac9 with an empty environment: "ci: 7
   passed, 0 failed" in 8.1 minutes.
 
@@ -252,8 +256,7 @@ What is open
 
 The top is not signed off: its die area misses its goal, the command's drop
 check stands as a ``tool:`` row, the fault ``copy_small_buffer`` is no longer
-caught by the copy case, and its whole sign-off has not been run again with
-the two new cases (``signoff/pending``). The partition's utilization is
+caught by the copy case (``signoff/pending``). The partition's utilization is
 outside the floorplan target. Setup at SS is met with 4.0 ps to spare, on
 the main link's deskew loop, where the launching and capturing registers'
 clocks part at the first level of the tree.
