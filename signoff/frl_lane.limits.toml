@@ -44,8 +44,8 @@ max = 230
 figure = "bench_codeword_cycles"
 max = 99
 
-# outline at RTL freeze: the frozen netlist at 54% utilization, about 2:1
-# (no lower than about 53%)
+# outline: release 1.5's netlist (splice queue of 48, per-read allocation
+# counts) planned at 54% utilization, about 2:1 (no lower than about 53%)
 [[goal]]
 figure = "die_area_um2"
-max = 10300
+max = 10600

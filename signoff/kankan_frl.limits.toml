@@ -81,8 +81,9 @@ max = 0
 figure = "bench_codeword_cycles"
 max = 99
 
-# outline at RTL freeze: eight partitions at 54% utilization, channels of at
-# most 12 um and the top's band, about 1:1
+# outline: eight partitions at 54% utilization of release 1.5's netlist,
+# channels of at most 12 um and a band for release 1.5's deskew FIFOs and
+# packet gates, about 1:1
 [[goal]]
 figure = "die_area_um2"
-max = 122000
+max = 131000

@@ -54,11 +54,6 @@ foreach pass {estimate taps} {
 }
 puts [format "floorplan: %.3f x %.3f um of core would hold the cells at %d%%" $core_width $core_height $utilization]
 
-# keep release 1.1's core, since the partition's width sets the top's and
-# with it the east edge's pins
-lassign $core_size core_width core_height
-puts [format "floorplan: core kept at %.3f x %.3f um, planned at %.1f%% utilization" $core_width $core_height \
-  [expr {100.0 * $utilization / 100.0 * $need / ($core_width * $core_height)}]]
 set die_width [expr {$core_width + $margin}]
 set die_height [expr {$core_height + $margin}]
 puts [format "floorplan: core %.3f x %.3f um, die %.3f x %.3f um, ratio %.2f" \

@@ -5,10 +5,9 @@ source [file join [file dirname [info script]] .. common scan.tcl]
 
 # floorplan
 set utilization   54
-set aspect        2.25
-set repair_margin 0.03
+set aspect        2.29
+set repair_margin 0.04
 set core_margin   2.16
-set core_size     {145.746 62.64}
 set sram_gap      14.0
 set sram_halo     2.0
 set pin_step      0.24

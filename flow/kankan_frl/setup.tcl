@@ -5,11 +5,11 @@ source [file join [file dirname [info script]] .. common scan.tcl]
 
 # floorplan, in um: edge strips, channels and the band along the north edge
 set core_margin      2.16
-set edge_strip       11.34
-set column_gap       11.88
+set edge_strip       8.64
+set column_gap       10.8
 set row_gap          8.1
 set partition_halo   1.0
-set band_height      70.2
+set band_height      72.36
 set pin_places       tests/cases/pins_1.1/kankan_frl.pins
 
 # taps
