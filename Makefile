@@ -24,7 +24,8 @@ STAGES := floorplan pdn place cts route finish eco
 
 # The release's sources: rtl/ and the tests with the fixes since the freeze applied, in order
 SRC := $(BUILD)/src
-RELEASE_PATCHES := eco/splice_owed_rtl.patch eco/splice_owed_tests.patch eco/fixes_1.5_rtl.patch eco/fixes_1.5_tests.patch
+RELEASE_PATCHES := eco/splice_owed_rtl.patch eco/splice_owed_tests.patch eco/fixes_1.5_rtl.patch eco/fixes_1.5_tests.patch \
+	eco/fixes_1.5_part2_rtl.patch eco/fixes_1.5_part2_tests.patch
 
 # Design file, black boxes and resets of each level
 frl_lane_DESIGN := $(SRC)/designs/frl_lane.json
@@ -346,29 +347,40 @@ four-state-netlist: $(SRC)/copied $(RELEASE_LANE).odb $(RELEASE_TOP).odb
 	python3 scripts/four_state.py --netlist --simulator "$(FOUR_STATE)" --build $(BUILD)/four_state --source $(SRC) \
 		--top-netlist $(RELEASE_TOP).v --partition-netlist $(RELEASE_LANE).v
 
-# The fixes' cases on release 1.4's RTL, one run each, which must all fail there
-# The copy takes release 1.4's patches and the fixes' test patch alone. Case
-# pause_whole, whose packets release 1.4 also replaces whole, is not one of them.
-CASES_14 := $(BUILD)/cases-1.4
-FIX_CASES := lock_full_rate lock_backlog lock_after_mixed table_reuse osd_sampling_change osd_edge_slot1 \
-	pause_in_packet
-.PHONY: cases-1.4
-cases-1.4:
-	python3 scripts/eco_source.py --out $(CASES_14)/src eco/splice_owed_rtl.patch eco/splice_owed_tests.patch eco/fixes_1.5_tests.patch
+# Run fault cases on an earlier RTL, one run each, where every one must fail:
+# target, source patches, cases, and the RTL's name in the messages
+define old_rtl_cases
+.PHONY: $(1)
+$(1):
+	python3 scripts/eco_source.py --out $(BUILD)/$(1)/src $(2)
 	python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); d["bench"]["plusargs"] = ["+test=" + c for c in sys.argv[2:]]; \
-		json.dump(d, open(sys.argv[1], "w"), indent=2)' $(CASES_14)/src/design.json $(FIX_CASES)
-	-signoff run signoff/kankan_frl-1.5.toml -D src=$(CASES_14)/src --only design,bench -j 4 --out $(CASES_14)/run \
-		> $(CASES_14)/run.log 2>&1
+		json.dump(d, open(sys.argv[1], "w"), indent=2)' $(BUILD)/$(1)/src/design.json $(3)
+	-signoff run signoff/kankan_frl-1.5.toml -D src=$(BUILD)/$(1)/src --only design,bench -j 4 --out $(BUILD)/$(1)/run \
+		> $(BUILD)/$(1)/run.log 2>&1
 	@status=0; \
-	grep -q '^PASS  design' $(CASES_14)/run.log || { echo "cases-1.4: FAIL, the design check did not pass, see $(CASES_14)/run.log"; status=1; }; \
-	for case in $(FIX_CASES); do \
-		if grep -q "^ *fail run/test=$$case: BENCH FAIL" $(CASES_14)/run.log; then \
-			echo "cases-1.4: $$case fails on release 1.4's RTL, as it must"; \
+	grep -q '^PASS  design' $(BUILD)/$(1)/run.log || { echo "$(1): FAIL, the design check did not pass, see $(BUILD)/$(1)/run.log"; status=1; }; \
+	for case in $(3); do \
+		if grep -q "^ *fail run/test=$$$$case: BENCH FAIL" $(BUILD)/$(1)/run.log; then \
+			echo "$(1): $$$$case fails on $(4), as it must"; \
 		else \
-			echo "cases-1.4: FAIL, $$case did not fail on release 1.4's RTL, see $(CASES_14)/run.log"; status=1; \
+			echo "$(1): FAIL, $$$$case did not fail on $(4), see $(BUILD)/$(1)/run.log"; status=1; \
 		fi; \
 	done; \
-	exit $$status
+	exit $$$$status
+endef
+
+# The first fixes' cases on release 1.4's RTL, with their test patch alone.
+# Case pause_whole, whose packets release 1.4 also replaces whole, is not one of them.
+FIX_CASES := lock_full_rate lock_backlog lock_after_mixed table_reuse osd_sampling_change osd_edge_slot1 \
+	pause_in_packet
+$(eval $(call old_rtl_cases,cases-1.4,eco/splice_owed_rtl.patch eco/splice_owed_tests.patch eco/fixes_1.5_tests.patch,$(FIX_CASES),release 1.4's RTL))
+
+# The second fixes' case on the RTL of the first fixes (commit 93d1558), with
+# both test patches. Case lock_slips_bound runs at the delivery bound, which
+# the first fixes meet too, so it is not one of them.
+FIX_CASES_2 := pause_late_unit
+$(eval $(call old_rtl_cases,cases-93d1558,eco/splice_owed_rtl.patch eco/splice_owed_tests.patch eco/fixes_1.5_rtl.patch \
+	eco/fixes_1.5_tests.patch eco/fixes_1.5_part2_tests.patch,$(FIX_CASES_2),the RTL of commit 93d1558))
 
 # Landing checks, each run even after another fails; the bench runs beside the flow
 CI_CHECKS := ci-place ci-equiv ci-early ci-floorplan ci-netlists ci-four-state

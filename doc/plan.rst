@@ -166,6 +166,12 @@ average of 0.629 characters a cycle does not give this by itself, because an
 SR or SSB between codewords takes a character's place, so the PHY must
 deliver slightly faster than that average.
 
+The lanes of a link share one delivery pattern, and a lane delivers at most
+120 characters in any 64 consecutive cycles (1.875 a cycle, about three times
+the lane rate's average). Faster delivery, up to two characters every cycle
+as in the sustained workload, keeps a locked link locked, but a link that
+loses lock then has no guarantee to lock again (Deskew and lock).
+
 A codeword whose span is at most 159 cycles is decoded in time. A codeword
 whose span exceeds 175 cycles is late, which means that it passes as
 received, with no correction or splice. Between the two the outcome is not
@@ -391,8 +397,8 @@ lock. The cycle after such a lock does not overflow when all four sync
 characters are at the heads. A FIFO that would hold more than twelve characters
 discards two that cycle, a locked link unlocks and a waiting alignment fails.
 From a loss of lock to the next lock, every decision of the link has mask
-zero. The lock check uses characters only, so a link locks again at the next
-SR or SSB column whose skew is legal.
+zero. The lock check uses characters only, so within the delivery bound a
+link locks again at the next SR or SSB column whose skew is legal.
 
 Every loss of lock and every failed alignment counts once in
 ``link_unlock``, at most once a cycle. A sync character that waits alone
@@ -406,10 +412,20 @@ column already held counts once, and once more if that alignment fails.
 
 The twelve places cover the leading lane at a lock at full rate: its sync
 character, four characters of legal skew, a backlog of up to five left by a
-sync character that waited alone, and two arriving in the lock cycle. At two
-characters a cycle no FIFO count can fall, because pops and discards are
-capped at two a cycle like the arrivals, so a backlog stays until the input
-slows and lengthens the decision loop of the lanes that carry it.
+sync character that waited alone, and two arriving in the lock cycle.
+
+A backlog drains only in cycles in which a lane brings fewer than two
+characters. Every data character needs its own decision on ``spl_*``, which
+takes two a lane a cycle, so no deskew can pop or discard faster than two a
+lane a cycle, and at two characters a cycle no FIFO count can fall. Each loss
+of lock at full rate leaves a backlog (one character at a slip of one
+character, or at a column of mixed kinds popped first in its cycle), and a
+backlog that outgrows the twelve places makes every later alignment fail.
+This is why Delivery bounds a lane to 120 characters in any 64 cycles. At
+that bound the link locks again at the next legal SR column after each
+loss of lock (case ``lock_slips_bound``, sixteen one-character slips, 32
+counts in ``link_unlock``), while the same input at two characters every
+cycle loses lock for good after the seventh slip.
 
 Packets
 ~~~~~~~
@@ -748,9 +764,16 @@ character while the link is unlocked and every character of a hold also
 return mask zero, and so does every character of a column whose earliest
 character waited more than 20 cycles in the deskew and the packet gate. The
 loop from ``dec_*`` to ``spl_*`` is ``TOP_LOOP`` cycles plus the character's
-wait in the deskew and the gate (Link layer). A column is judged alone, so a
-pixel unit that spans an in-time column and one made late by a pause leaves
-with part of its colour table entry and part of the original pixel.
+wait in the deskew and the gate (Link layer).
+
+A pixel unit that starts in such a late column and ends in an in-time
+payload column of the same packet is overlaid in neither column, so both
+parts leave with the lane's own (corrected) bits. Where it shares a symbol
+with the next unit, the merge keeps only its bits from read A. A unit that
+starts in an in-time column and ends in a late one leaves with its colour
+table entry in the in-time column and unspliced in the late one, because an
+in-time column's decisions are not held back for the next column, whose
+lateness can be known many cycles later.
 
 Sideband
 --------
