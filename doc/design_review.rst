@@ -520,8 +520,13 @@ the reviewed plan's (a decision loop of 8 cycles and a deadline of 21).
        by a pause leaves with part of the colour entry and part of the
        original pixel.
      - low
-     - None, stated as a weakness: a column is judged alone.
-     - not tested
+     - Release 1.5's second changes keep a unit that starts in a late
+       column unspliced in the in-time column after it. A unit that starts
+       in an in-time column and ends in a late one is still split, because
+       the in-time column's decisions are not held back (specification,
+       Decisions).
+     - run ``pause_late_unit`` (first order); the other order is stated,
+       not tested
    * - 24
      - Wording: "13 - p/2 (rounded down)", the gate's nine places with the
        last column "from the input", and the count of a sync character
@@ -530,3 +535,60 @@ the reviewed plan's (a decision loop of 8 cycles and a deadline of 21).
      - Reworded: 20 - floor(p/2), overflow judged after the cycle's
        departures, five or six characters.
      - specification
+
+Review of release 1.5's second changes
+--------------------------------------
+
+Two changes of the specification came after the first fixes: a delivery
+bound for relock (Delivery, Deskew and lock) and whole pixel units after a
+late column (Decisions). They were reviewed before their layout from the
+requirements and the specification alone, by working cases through the
+changed sections. Every finding was a fault of the text, and the text was
+changed before the layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 34 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 1
+     - A link at two characters a cycle that keeps its skew can still lose
+       lock, for example when a line error turns one data character into a
+       GAP once per super block. Each such loss leaves one more character in
+       every FIFO, and after about six of them every alignment fails, while
+       the text allowed two characters every cycle while the skew is kept.
+     - medium
+     - The bound now holds at all times. Faster delivery keeps a locked link
+       locked but gives no relock guarantee, and the sentence that a link
+       locks again at the next legal SR or SSB column is held to the bound.
+     - run ``lock_slips_bound``
+   * - 2
+     - At a one-character slip the other lanes' sync characters leave in a
+       column of mixed kinds and the slipped lane's sync character fails
+       alone, so "locks at every SR or SSB column whose skew is legal" was
+       false for that column.
+     - low
+     - Reworded: the link locks again at the next legal SR column after
+       each loss of lock.
+     - run ``lock_slips_bound`` (32 counts for 16 slips)
+   * - 3
+     - "Leaves as received" for a unit kept whole after a late column: the
+       characters still leave corrected by read B, and a symbol shared with
+       the next unit is merged with read A's corrected bits.
+     - medium
+     - Reworded: the unit is overlaid in neither column and leaves with the
+       lane's own corrected bits.
+     - run ``pause_late_unit``
+   * - 4
+     - The reason given for leaving a unit split when the in-time column
+       comes first was false in one case: with lane 0 two characters ahead
+       and a 19-cycle pause, column n pops in time in cycle 20 and column
+       n+1 late in cycle 21, before column n's decisions leave.
+     - low
+     - Reworded: in-time decisions are not held back for the next column,
+       whose lateness can be known many cycles later.
+     - not tested

@@ -4,15 +4,16 @@ Kankan-FRL integration notes
 Kankan-FRL is delivered as the top ``kankan_frl`` with eight instances of the
 hardened lane partition ``frl_lane`` (``u_lane0`` to ``u_lane7``). The only
 other macros are the partitions' 16 ``fakeregfile_128x64`` SRAMs, two in each
-lane. You place it as one block of 339.01 x 374.76 um (release 1.5), with its
+lane. You place it as one block of 343.494 x 381.24 um (release 1.5), with its
 receive lanes on the west edge, its transmit lanes on the east edge, the
 sideband on the north edge and the test pins on the south edge. The function
 and the derivation of every budget below are in the design plan (Kankan-FRL
 design plan), and the ports and registers in the interface document
-(Kankan-FRL interface). Figures name their run in the run table (Runs). Figures of the top that name runs top-26 to top-28 (clock insertion, scan
-chains, drop, power, the global-route reserve) are release 1.4's. Release
-1.5's top has not finished its sign-off run, so they have not been measured
-again for it.
+(Kankan-FRL interface). Figures name their run in the run table (Runs).
+Release 1.5's figures come from runs lane-20 and top-32 and the project's
+own checks on them. Figures that name an earlier run (the spares' reach and
+tie nets, the global-route reserve) were not measured again for release
+1.5.
 
 Pins
 ----
@@ -38,16 +39,17 @@ the placement of every standing cell and the clock trees are kept, which the
 sign-off command's frozen check and ``make pin-check-1.4`` hold, so again no
 pin moved. All views are renewed.
 
-Release 1.5 is a new layout of both levels. The partition keeps its outline
-and every pin. The top grows from 329.886 x 363.96 um to 339.012 x 374.76 um,
-because its band had to grow (design plan, Floorplan of the top). Every pin
-keeps its place along its edge, measured from the die's south-west corner:
-the west and south pins do not move, the north edge's pins move up by 10.8 um
-with the edge, and the east edge's pins move east by 9.126 um. ``make
-pin-check-1.5`` holds the partition's abstract equal to release 1.4's and
-the top's to release 1.4's with that move. The supply straps follow the
-outline. If you placed release 1.4, you make room for the larger block and
-move its north and east connections with it.
+Release 1.5 is a new layout of both levels. The partition grows from
+150.066 x 66.96 um to 155.52 x 68.04 um, planned again at 54% utilization
+for release 1.5's netlist, and the top from 329.886 x 363.96 um to
+343.494 x 381.24 um (design plan, Floorplan of the top). Every pin of the
+top keeps its place along its edge, measured from the die's south-west
+corner: the west and south pins do not move, the north edge's pins move up by
+17.28 um with the edge, and the east edge's pins move east by 13.608 um.
+``make pin-check-1.5`` holds the top's abstract to release 1.4's with that
+move. The supply straps follow the outline. If you placed release 1.4, you
+make room for the larger block and move its north and east connections with
+it.
 
 =================================== ====== ===== ==========================================
 Pins                                Edge   Layer Order
@@ -200,15 +202,15 @@ The top has two trees on ``clk_core`` (Kankan-FRL specification, Clocking):
 the stock tree for the band's registers, its port registers among them, and
 its clock gates, and a port tree for the edge registers and the eight
 partition clock pins, trimmed on the extracted wires in the sign-off ECO
-round. Both use LVT buffers. In run top-26, flat timing puts every port
-register of the top and its partitions within 19.0 ps (SS) and 19.0 ps (FF)
-of their mean arrival, which is 443.1 ps at SS and 264.8 ps at FF. The mean
+round. Both use LVT buffers. In run top-32, flat timing puts every port
+register of the top and its partitions within 29.0 ps (SS) and 13.7 ps (FF)
+of their mean arrival, which is 471.4 ps at SS and 276.1 ps at FF. The mean
 arrival at all the top's registers, from which the port budgets count, is
-446.7 ps at SS, 331.6 ps at TT and 266.9 ps at FF (sign-off's clocks
-check). A partition's clock pin is reached about 166 ps
-(SS) and 88 ps (FF) before the top's port registers, which is the
-partition's own insertion delay in the top. The ``clk_sb`` port registers
-lie within 7.4 ps (SS) and 6.0 ps (FF) of their mean of 171.7 ps (SS).
+475.6 ps at SS, 346.4 ps at TT and 274.4 ps at FF (sign-off's clocks
+check). A partition's clock pin is reached about 182 ps (SS) and 97 ps (FF)
+before the top's port registers, which is the partition's own insertion
+delay (run lane-20). The ``clk_sb`` port registers lie within 4.1 ps (SS)
+and 5.0 ps (FF) of their mean of 162.6 ps (SS).
 
 The sideband FIFOs cross between the two clocks on Gray-coded pointers. Every
 crossing is bounded to one core period (943 ps) in both directions, and hold
@@ -293,9 +295,10 @@ a chain with an odd count of inversions delivers its pattern inverted at
 =============== ====== ================ ================ ================= ===========
 Level           Chains Flops a chain    Lockup latches   Inverted at out   Run
 =============== ====== ================ ================ ================= ===========
-``kankan_frl``  8      6,565 to 6,574   3, 1 in chains   chains 0 and 4    top-26
-                                        2, 6 and 7
-``frl_lane``    4      1,014 to 1,015   none             chains 1 and 3    lane-15
+``kankan_frl``  8      7,411 to 7,420   3 in chains 0,   chains 0, 2, 4    top-32
+                                        1, 3 and 4, 1 in and 6
+                                        the others
+``frl_lane``    4      1,109            none             every chain       lane-20
 =============== ====== ================ ================ ================= ===========
 
 The project's scan shift simulation shifts a pattern through every chain of
@@ -308,9 +311,9 @@ Supply enters from flip-chip bumps with 16 um pads, VDD and VSS each on a
 50 um pitch, VDD at (25 + 50i, 25 + 50j) um and VSS at (50i, 50j) um from the
 block's lower left corner. Under each bump column, three M9 straps of 2 um at
 6 um centres run north to south, around x = 25 + 50k um for VDD and
-x = 50k um for VSS. The VSS column at x = 0 and the VDD column at x = 325 um
-straddle the west and east edges, so only their straps inside the block
-(x = 6 um for VSS, 319 and 325 um for VDD) are pins. These straps are the
+x = 50k um for VSS. The VSS column at x = 0 straddles the west edge, so
+only its strap at x = 6 um is a pin, and the VDD column at x = 325 um lies
+wholly inside the block (straps at 319, 325 and 331 um). These straps are the
 top's supply pins. M8 straps of 2 um run east to west every 12.5 um,
 alternating VDD and VSS, and M7 straps every 10.8 um meet the partitions' M6
 supply pins. Your package and bumps must feed every M9 pin, the west strap
@@ -324,39 +327,40 @@ counted at 3 mW.
 ============== ============================================ ====== ====== ====== =======
 Level          Analysis                                     Limit  VDD    VSS    Run
 ============== ============================================ ====== ====== ====== =======
-``frl_lane``   its own sign-off                             0.5%   0.314% 0.262% lane-17
-``kankan_frl`` partitions' current spread along their pins  2.0%   1.392% 1.259% top-28
-``kankan_frl`` sign-off command, each partition's current   2.0%   3.54%  2.75%  top-28
+``frl_lane``   its own sign-off                             0.5%   0.402% 0.424% lane-20
+``kankan_frl`` partitions' current spread along their pins  2.0%   1.318% 1.430% top-32
+``kankan_frl`` sign-off command, each partition's current   2.0%   3.694% 3.093% top-32
                at the middle of its supply stripes
 ============== ============================================ ====== ====== ====== =======
 
 The spread analysis is the project's ``make ir-spread``. With it the two
-levels together come to 1.70% on VDD and 1.52% on VSS, within 2.5%. On the
-sustained workload at TT the top draws 266.9 mW (run top-26), of which
-226.4 mW are the eight partitions at 28.3 mW each (run lane-15). Power and
+levels together come to 1.72% on VDD and 1.85% on VSS, within 2.5%. On the
+sustained workload at TT the top draws 276.6 mW (run top-32), of which
+228.1 mW are the eight partitions at 28.5 mW each (run lane-20). Power and
 drop through the SRAMs rest on their Liberty power and the 3 mW, so they are
 estimates.
 
 Open items and known weaknesses
 -------------------------------
 
-The top is not signed off: its whole sign-off run of release 1.4 (top-28,
-release-1.4) ends SIGNOFF OPEN on one item, which stands in the pending list
-of the sign-off configuration with its figures, as in releases 1.2 and 1.3.
+The top is not signed off: its whole sign-off run of release 1.5 (top-32)
+ends SIGNOFF OPEN on one item, which stands in the pending list of the
+sign-off configuration with its figures, as in releases 1.2 to 1.4.
 The top's size is not among the open items: its plan was corrected after its
 first synthesis (66,630 cells) to about 67,000 cells of its own, and the
-sign-off configuration plans twice that, 134,000, against the 68,528 cells
-(buffers and ties aside) of run top-26.
+sign-off configuration plans twice that, 134,000, against the 88,665 cells
+(buffers and ties aside) of run top-32. Release 1.5's deskew FIFOs of twelve
+and packet gates account for most of the growth.
 
 ================================= =================================================== ===========
 Item                              Figure                                              Run
 ================================= =================================================== ===========
-static drop, sign-off command     3.54% on VDD and 2.75% on VSS against 2.0%, where   top-28,
-(``tool:``)                       the command draws each partition's current at the   release-1.4
+static drop, sign-off command     3.69% on VDD and 3.09% on VSS against 2.0%, where   top-32
+(``tool:``)                       the command draws each partition's current at the
                                   middle of its M6 supply pins. The project's spread
-                                  analysis reads 1.39% and 1.26%, and with the
-                                  partition's own 0.31% and 0.26% the levels come to
-                                  1.70% and 1.52% against 2.5%
+                                  analysis reads 1.318% and 1.430%, and with the
+                                  partition's own 0.40% and 0.42% the levels come to
+                                  1.72% and 1.85% against 2.5%
 ================================= =================================================== ===========
 
 These weaknesses fail no check:
@@ -391,9 +395,18 @@ decisions lost at a full queue    outside the top's contract only: after nine or
                                   character's, so it is owed and dropped and later
                                   characters lose their own decisions (seen in a
                                   trial of the lane bench, not among its cases)
-partition mutants                 four survivors over the partition's draws (28 of    lane-15
-                                  30 and 18 of 20 caught); no proof by the machine's
+partition mutants                 five survivors over the partition's draws (28 of    lane-20
+                                  30 and 17 of 20 caught); no proof by the machine's
                                   equivalence tool ended (``make mutant-proofs``)
+top mutants                       four survivors of the draw over all modules (26 of  top-32
+                                  30) and five of the control draw (15 of 20), each
+                                  argued or listed in the README
+relock above the delivery bound   above 120 characters a lane in 64 cycles, a link    none
+                                  that loses lock can stay unlocked until the input
+                                  slows (design plan, Delivery)
+pixel unit ending in a late       a unit that starts in an in-time column and ends in none
+column                            a late one leaves with its colour entry in the
+                                  first column only (design plan, Decisions)
 global-route reserve              1,214 edges of the band over the capacity that the  top-26
                                   router's 25% reserve leaves, all with free tracks,
                                   below the sideband's pins held in release 1.1's

@@ -988,8 +988,8 @@ multiplexer. The sizes are corrected rather than met by cutting function,
 and no logic is added to reach a size. The sign-off configuration plans
 134,000 cells for the top's own logic, twice its corrected plan, and 40,000
 for the partition, twice its first plan, and its size check allows 1.5
-times each. Release 1.5's synthesis counts 86,614 cells in the top and
-28,534 in the partition, buffers and ties aside.
+times each. Release 1.5's synthesis counts 88,665 cells in the top and
+28,526 in the partition, buffers and ties aside (runs top-32 and lane-20).
 
 Floorplan of the partition
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1022,18 +1022,15 @@ Outline ratio                   2.25
 Utilization after placement     54.3%
 =============================== =================
 
-Release 1.1 fixed the core at 145.746 x 62.64 um (die 150.066 x 66.96 um),
-and the floorplan keeps it, since the partition's width sets the top's and
-with it the pins of the top's east edge. It still reports the core that
-the netlist would need, and the planned utilization in the kept core. With
-release 1.2's netlist (cell area 3,903 um2, scan growth 296 um2) the
-netlist would need a core one site wider, and the kept core is planned at
-54.0%. Release 1.5's netlist (28,534 cells, cell area 4,641 um2, with the
-splice queue of 48 and the per-read allocation counts) plans the kept core at
-56.5%. The placed partition reads 56.7%, and the released layout, with its
-repair buffers and spares, 59.8%, outside the 54% +- 3 points of the
-floorplan check. The core is still kept, because the die area goal of
-10,300 um2 leaves no room for the 10,550 um2 that 57% would need.
+Release 1.5's netlist (28,532 cells, cell area 4,091 um2, scan growth
+323 um2) is planned at 54% with a repair margin of 4% of the cell area and
+an outline of 2.29:1, which gives a core of 151.2 x 63.72 um and a die of
+155.52 x 68.04 um (10,582 um2, against the die area goal of 10,600 um2). The
+repair margin covers the clock tree, the repair buffers and the spare cells
+that come after placement. The placed partition reads 53.9% and the released
+layout, with its repair buffers and spares, 56.2%, inside the 54% +- 3
+points of the floorplan check. Releases 1.1 to 1.4 kept a core of
+145.746 x 62.64 um, which release 1.5's larger netlist filled to 59.8%.
 
 The two ``fakeregfile_128x64`` macros (8.36 x 33.6 um, all signal pins on the
 west edge on M4) stand on the south edge of the core, 14 um apart and centred
@@ -1071,8 +1068,8 @@ Floorplan of the top
 The eight partitions stand in four rows of two, all R0. Lane 2r is in the
 west column and lane 2r+1 in the east column of row r, and row 0 is the
 northmost, so the main link fills rows 0 and 1 and zone-2 rows 2 and 3. The
-columns are 11.88 um apart and every row has an 8.1 um channel below it. A
-strip of 11.34 um along the west and east die edges holds the edge registers,
+columns are 10.8 um apart and every row has an 8.1 um channel below it. A
+strip of 8.64 um along the west and east die edges holds the edge registers,
 and the band along the north edge holds the rest of the top's cells:
 
 .. code-block:: text
@@ -1080,19 +1077,25 @@ and the band along the north edge holds the rest of the top's cells:
    core width  = 2 x strip + 2 x partition width + column gap
    core height = 4 x (partition height + row gap) + band
 
-The band was sized in release 1.1 for the top's cells with scan at 65%
-utilization, which gave 59.4 um, and releases 1.2 to 1.4 kept that height and
-the outline. Release 1.5's deskew FIFOs and packet gates raise the top's
-cells with scan to 15,801 um2, which would fill that band to 81.7%, and the
-global route of an earlier state of the fixes planned at 79.5% overflowed by
-8,493. Release 1.5 therefore raises the band to 70.2 um and widens the
-strips from 8.64 um and the column gap from 8.1 um, which keeps the outline
-ratio at 0.90 while the band is planned at 67.2%. The outline that the die
-area goal allows with release 1.4's strips and gap (a band of 65.07 um)
-plans the band at 74.6%, and its layout missed setup by 36.6 ps after
-routing. The die is 339.012 x 374.76 um. Pins keep their place along
-their edges, so the north edge's pins move up by 10.8 um and the east edge's
-pins east by 9.126 um, and the west and south pins stay where they were.
+The band is 72.36 um, which plans the top's cells with scan (15,736 um2) at
+64.1%. The partitions' width sets the die's width, and the band its height,
+so the band is the largest that keeps the die area within its goal of
+131,000 um2 with the ratio at 0.90: the die is 343.494 x 381.24 um
+(130,954 um2). With the taller partitions, rows 0 to 2 stand 1.08 um to
+3.24 um higher than in release 1.4, and the seven lowest receive pins of
+lane 5 (``rx_lane5_data[0]`` and ``[10]`` to ``[15]``, y 85.31 to 85.88 um),
+which keep their release 1.1 places, lie up to 1.1 um below its row, in the
+channel under it. The floorplan check fails on them (Floorplan check). A layout with a
+6.75 um channel below row 3, which lifts that row over the pins, missed
+setup by 14.2 ps on a scan path into lane 4 and was not taken. A column gap of 10.8 um instead of the 8.1 um of releases
+1.1 to 1.4 widens the die to that ratio and gives the two north-south buses
+in the gap more tracks. An earlier state of release 1.5 planned its band at
+74.6% in an outline of 65.07 um and missed setup by 36.6 ps after routing,
+and release 1.5's first layouts planned it at 67.2% (70.2 um, strips of
+11.34 um, a gap of 11.88 um, partitions of 150.066 x 66.96 um). Pins keep
+their place along their edges, so the north edge's pins move with the die's
+height and the east edge's pins with its width, and the west and south pins
+stay where they were.
 
 Each partition has a 1 um keep-out. The channel between the two columns has no
 rows at all, and the row channels carry soft blockages, which global placement
@@ -1125,8 +1128,8 @@ receive bus and lane 2r's transmit bus), as the channels below the rows did
 in release 1.0, and the channel below row 3 carries one. An 8.1 um channel
 has 168 M4 tracks and 126 M6 tracks east to west. The M6 straps take about 23
 of the M6 tracks, and the router's 25% reserve leaves about 200, against 76
-bus wires and their repair buffers' wires. The column gap of 11.88 um
-carries the same two buses north to south, on about 330 M3, 247 M5 and 185
+bus wires and their repair buffers' wires. The column gap of 10.8 um
+carries the same two buses north to south, on about 300 M3, 225 M5 and 168
 M7 tracks less the straps.
 
 The edge registers of each lane (``u_rx_edgeN``, ``u_tx_edgeN``) are held by
@@ -1242,8 +1245,8 @@ alternating VDD and VSS. M9 straps of 2 um run north to south under the bump
 columns, three of a rail under each column at 6 um centres around VDD's
 x = 25 + 50k um and VSS's x = 50k um, and these are the top's supply pins.
 The VSS column at x = 0 straddles the west edge, so only its strap at
-x = 6 um lies in the die, as only two straps of the VDD column at x = 325 um
-do on the east edge. A single M9 strap under a pad carried a bump's whole
+x = 6 um lies in the die, while the VDD column at x = 325 um lies wholly
+inside release 1.5's wider die. A single M9 strap under a pad carried a bump's whole
 current at 0.4 ohm a square and read a 5% drop. Supply enters from
 flip-chip bumps on a 50 um pitch, VDD at (25 + 50i, 25 + 50j) um and VSS at
 (50i, 50j) um from the die's corner, and the IR analysis feeds each rail at

@@ -852,3 +852,58 @@ flat timing (limit 30 ps).
      - 0 (router), DRC check passed
      - 19,705
      - fixes_1.5.rst, signoff.csv
+   * - lane-20a
+     - frl_lane
+     - release 1.5's partition planned at 54% in a core of 151.2 x 63.72 um (commit 82ade2e)
+     - whole sign-off of ``frl_lane-1.5``: 28 checks passed, FAIL on ``rebuilt`` (committed views of the old outline) and ``record`` (core and die area recorded for the old outline)
+     - +29.4
+     - 0
+     - +9.4
+     - none
+     - 0
+     - 4,803
+     - fixes_1.5_part2.rst
+   * - lane-20
+     - frl_lane
+     - lane-20a's layout with its views committed, with the second changes' sources (commit 5dd8770)
+     - whole sign-off of ``frl_lane-1.5`` with ``--record``: SIGNOFF PASS (29 checks), utilization 56.2%, die 10,582 um2
+     - +29.4
+     - 0
+     - +9.4
+     - none
+     - 0
+     - 4,803
+     - fixes_1.5_part2.rst, signoff.csv
+   * - outline-2
+     - kankan_frl
+     - commit 93d1558's sources around lane-20a's partition, strips 8.64 um, column gap 10.8 um, band 72.36 um (343.494 x 381.24 um)
+     - eco stage
+     - -0.0
+     - 0
+     - +7.9
+     - 863 at global route, cleared by rerouting
+     - 0
+     - not read
+     - fixes_1.5_part2.rst
+   * - top-32
+     - kankan_frl
+     - release 1.5 with the second changes (commit 5dd8770) in outline-2's outline
+     - merged GDS; whole sign-off of ``kankan_frl-1.5`` with ``--record``: 30 checks passed, SIGNOFF OPEN (``ir`` under its ``tool:`` row); the project's ``floorplan-check`` then failed on lane 5's lowest receive pins, 1.1 um below its row
+     - +10.4 (sign-off timing)
+     - 0
+     - +11.2
+     - 1,412 at global route, cleared by rerouting
+     - 0 (router), DRC check passed
+     - 19,553
+     - fixes_1.5_part2.rst, signoff.csv
+   * - outline-3
+     - kankan_frl
+     - top-32's sources with a 6.75 um channel below row 3 and a band of 73.71 um, which lifts every row over its lanes' pins
+     - eco stage, stopped before the spares: one path from a scan lockup latch to lane 4's ``scan_in[0]`` missed
+     - -14.2
+     - -14.2
+     - +13.6
+     - not read
+     - not run
+     - not read
+     - fixes_1.5_part2.rst

@@ -47,18 +47,18 @@ frl_lane-1.4,wire_length_um,172783
 frl_lane-1.5,bench_codeword_cycles,49.51
 frl_lane-1.5,bench_latency_cycles,230
 frl_lane-1.5,bench_latency_spread_cycles,0
-frl_lane-1.5,cell_area_um2,4851.96
-frl_lane-1.5,core_area_um2,9129.53
-frl_lane-1.5,die_area_um2,10048.4
+frl_lane-1.5,cell_area_um2,4803.31
+frl_lane-1.5,core_area_um2,9634.46
+frl_lane-1.5,die_area_um2,10581.6
 frl_lane-1.5,excepted_endpoints,0
 frl_lane-1.5,exceptions,2
-frl_lane-1.5,hold_slack_ns,0.009727
+frl_lane-1.5,hold_slack_ns,0.009364
 frl_lane-1.5,period_ns,0.943
-frl_lane-1.5,power_mw,28.5154
-frl_lane-1.5,setup_slack_ns,0.033015
+frl_lane-1.5,power_mw,28.5148
+frl_lane-1.5,setup_slack_ns,0.029358
 frl_lane-1.5,synth_cells,28532
 frl_lane-1.5,timed_endpoints,18344
-frl_lane-1.5,wire_length_um,172107
+frl_lane-1.5,wire_length_um,173253
 kankan_frl,bench_codeword_cycles,49.51
 kankan_frl,bench_latency_cycles,222
 kankan_frl,bench_latency_spread_cycles,0
@@ -110,16 +110,16 @@ kankan_frl-1.4,wire_length_um,992512
 kankan_frl-1.5,bench_codeword_cycles,49.51
 kankan_frl-1.5,bench_latency_cycles,230
 kankan_frl-1.5,bench_latency_spread_cycles,0
-kankan_frl-1.5,cell_area_um2,19705.3
-kankan_frl-1.5,core_area_um2,123983
-kankan_frl-1.5,die_area_um2,127048
-kankan_frl-1.5,excepted_endpoints,48458
+kankan_frl-1.5,cell_area_um2,19553.1
+kankan_frl-1.5,core_area_um2,127841
+kankan_frl-1.5,die_area_um2,130954
+kankan_frl-1.5,excepted_endpoints,48506
 kankan_frl-1.5,exceptions,14
-kankan_frl-1.5,hold_slack_ns,0.004933
+kankan_frl-1.5,hold_slack_ns,0.011216
 kankan_frl-1.5,max_delays_ns,10.943
 kankan_frl-1.5,period_ns,0.943
-kankan_frl-1.5,power_mw,276.434
-kankan_frl-1.5,setup_slack_ns,0.003969
-kankan_frl-1.5,synth_cells,89830
-kankan_frl-1.5,timed_endpoints,97790
-kankan_frl-1.5,wire_length_um,1.11301e+06
+kankan_frl-1.5,power_mw,276.635
+kankan_frl-1.5,setup_slack_ns,0.010413
+kankan_frl-1.5,synth_cells,89005
+kankan_frl-1.5,timed_endpoints,97906
+kankan_frl-1.5,wire_length_um,1.10101e+06
