@@ -192,18 +192,20 @@ control draw. Each control survivor was worked from the RTL:
   load the key, palette and copy settings in the first cycles after the
   reset, from configuration registers that the same reset has cleared and
   that no write can reach before the third cycle (argued, not proved).
-* 102 loses the reset of zone-2's ``stream_valid``. The core reset lasts at
-  least three cycles through its synchronizer, which shift the cleared
-  valids in, and the copy buffer, the only reader, ignores a valid without
-  a header or an open packet (argued, not proved).
-* 104 and 107 lose the resets of the main deskew's counts and ages. 104
-  shows only when a FIFO holds five or more characters as the reset
-  starts; a trial case with one core reset cycle at full rate and four
-  characters of skew left four and passed on the mutant, and a case with a
-  larger backlog was refused by the reference model, which wants the input
-  quiet before a reset. 107 needs an audio packet within a few cycles of
-  the gate's limit while the deskew holds a backlog, which no case drives.
-  Both stay open.
+* 102 and 104 lose the resets of zone-2's ``stream_valid`` and of the main
+  deskew's counts. In the mutated netlist that the bench runs, each
+  register is written by two statements in one clocked block: first the
+  reset value, under a condition that the mutant holds true, and then the
+  next value whenever the synchronized reset is high, which overrides the
+  first. With the reset low both versions clear the register, so the mutant
+  changes nothing in any cycle (read from the netlist, not proved).
+* 107 keeps one deskew age entry of lane 0 through a reset. After the reset
+  the count is zero, so the head's age reads zero, and the first cycle after
+  the release rewrites every age (read from the RTL, not proved). A trial
+  case that holds an unlocked sync character with four characters behind it
+  in lane 0's FIFO across a core reset passed on both mutants, and failed,
+  as does ``reset_core``, on a copy of the RTL whose count reset was removed
+  in the source (scratch, not kept).
 
 What is open
 ------------
