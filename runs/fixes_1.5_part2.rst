@@ -207,6 +207,19 @@ control draw. Each control survivor was worked from the RTL:
   as does ``reset_core``, on a copy of the RTL whose count reset was removed
   in the source (scratch, not kept).
 
+Survivor 18 of the draw over all modules, which run top-31 left not worked
+through, inverts the splice queue's test of a decision held behind its
+count in lane 4. The queue reads that test only when a settled data
+character finds a decision with another tag at its place, which needs a
+full queue or an owed count held at its limit. The decision loop leaves at
+most 42 decisions queued against 48 places, and the specification keeps the
+owed count below its limit at the top's pins, so no top case can show it.
+The reference model, probed on all 38 cases, never met a decision with
+another tag at a settled character's place (largest queue 42, largest owed
+count 9), and the mutant passed every case (scratch, not kept). The lane's
+own bench, which drives ``spl_*`` directly, is where that bookkeeping can be
+tested.
+
 What is open
 ------------
 
