@@ -25,7 +25,7 @@ STAGES := floorplan pdn place cts route finish eco
 # The release's sources: rtl/ and the tests with the fixes since the freeze applied, in order
 SRC := $(BUILD)/src
 RELEASE_PATCHES := eco/splice_owed_rtl.patch eco/splice_owed_tests.patch eco/fixes_1.5_rtl.patch eco/fixes_1.5_tests.patch \
-	eco/fixes_1.5_part2_rtl.patch eco/fixes_1.5_part2_tests.patch
+	eco/fixes_1.5_part2_rtl.patch eco/fixes_1.5_part2_tests.patch eco/fixes_1.5_part3_rtl.patch eco/fixes_1.5_part3_tests.patch
 
 # Design file, black boxes and resets of each level
 frl_lane_DESIGN := $(SRC)/designs/frl_lane.json
@@ -381,6 +381,13 @@ $(eval $(call old_rtl_cases,cases-1.4,eco/splice_owed_rtl.patch eco/splice_owed_
 FIX_CASES_2 := pause_late_unit
 $(eval $(call old_rtl_cases,cases-93d1558,eco/splice_owed_rtl.patch eco/splice_owed_tests.patch eco/fixes_1.5_rtl.patch \
 	eco/fixes_1.5_tests.patch eco/fixes_1.5_part2_tests.patch,$(FIX_CASES_2),the RTL of commit 93d1558))
+
+# The third fixes' cases on the RTL of the second fixes (commit 4240eca), with
+# all three test patches. Case pause_late_unit's unit 2 left with its colour in
+# one column only there, so it is one of them.
+FIX_CASES_3 := pause_open_unit pause_late_unit
+$(eval $(call old_rtl_cases,cases-4240eca,eco/splice_owed_rtl.patch eco/splice_owed_tests.patch eco/fixes_1.5_rtl.patch \
+	eco/fixes_1.5_tests.patch eco/fixes_1.5_part2_rtl.patch eco/fixes_1.5_part2_tests.patch eco/fixes_1.5_part3_tests.patch,$(FIX_CASES_3),the RTL of commit 4240eca))
 
 # Landing checks, each run even after another fails; the bench runs beside the flow
 CI_CHECKS := ci-place ci-equiv ci-early ci-floorplan ci-netlists ci-four-state

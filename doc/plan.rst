@@ -708,6 +708,25 @@ decision arrives. This is expected in normal traffic with pauses. A header
 whose lanes send nothing but control columns stays in the gate until the
 next column reaches it.
 
+The gate also holds each payload column of a video packet (a video header
+with a depth code other than 3 and at least one payload column) but the
+last, so that a pixel unit that runs from it into the next column is
+overlaid in both columns or in neither (Decisions). Such a column waits until
+the link's next stream column (its packet's next payload column or a header)
+or a cut is in the gate, and the columns behind it (parity or unframed) wait
+in order. It leaves at once, no longer held, when holding it one more cycle
+would make it miss its 20-cycle wait or the gate's nine places would
+overflow. It leaves *open* unless what ended its wait was its packet's next
+payload column and that column leaves the gate within its own wait; the gate
+knows this when the next column comes in, because nothing can then hold that
+column past its wait. In steady traffic each such column waits about one
+cycle for the next one. With nothing ahead in the gate, a column is not open
+when the last character of the next payload column arrives at the top's pins
+at most 20 cycles after the earliest character of the column itself, and
+that next column is in time. Only one column is held at a time, and never
+while an audio packet is held, since a video payload column is never part of
+an audio packet.
+
 At the 12 Gbps delivery with four characters of skew, a four-column packet
 spans about 11 cycles, and one that spans a codeword's five parity columns
 about 19, so both are replaced, the latter with no cycle to spare (run
@@ -766,14 +785,18 @@ character waited more than 20 cycles in the deskew and the packet gate. The
 loop from ``dec_*`` to ``spl_*`` is ``TOP_LOOP`` cycles plus the character's
 wait in the deskew and the gate (Link layer).
 
-A pixel unit that starts in such a late column and ends in an in-time
-payload column of the same packet is overlaid in neither column, so both
-parts leave with the lane's own (corrected) bits. Where it shares a symbol
-with the next unit, the merge keeps only its bits from read A. A unit that
-starts in an in-time column and ends in a late one leaves with its colour
-table entry in the in-time column and unspliced in the late one, because an
-in-time column's decisions are not held back for the next column, whose
-lateness can be known many cycles later.
+A pixel unit that runs over two payload columns is overlaid in both or in
+neither. It is overlaid in neither when it starts in such a late column and
+ends in an in-time one, or when it starts in an in-time column that leaves
+the packet gate open (Packet gate): its next column is late, or was not in
+the gate when the first column's wait ran out, or never comes because a
+header or a cut ends the packet. Both parts then leave with the lane's own
+(corrected) bits. A pause of the lanes between a unit's two columns
+therefore leaves the unit as received when the second column's last
+character comes more than 20 cycles after the first column's earliest
+character (with nothing ahead in the gate), even when both columns are in
+time. Where the unit shares a symbol with the next unit, the merge keeps only
+its bits from read A. Either way the unit's index is used.
 
 Sideband
 --------
