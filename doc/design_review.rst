@@ -520,13 +520,12 @@ the reviewed plan's (a decision loop of 8 cycles and a deadline of 21).
        by a pause leaves with part of the colour entry and part of the
        original pixel.
      - low
-     - Release 1.5's second changes keep a unit that starts in a late
-       column unspliced in the in-time column after it. A unit that starts
-       in an in-time column and ends in a late one is still split, because
-       the in-time column's decisions are not held back (specification,
-       Decisions).
-     - run ``pause_late_unit`` (first order); the other order is stated,
-       not tested
+     - A unit that starts in a late column is left unspliced in the in-time
+       column after it. The packet gate holds a video payload column until
+       its next column is in, within its own wait, and a unit whose first
+       column leaves without an in-time next column is overlaid in neither
+       (specification, Packet gate and Decisions).
+     - runs ``pause_late_unit`` (both orders) and ``pause_open_unit``
    * - 24
      - Wording: "13 - p/2 (rounded down)", the gate's nine places with the
        last column "from the input", and the count of a sync character
@@ -589,6 +588,77 @@ changed before the layout.
        and a 19-cycle pause, column n pops in time in cycle 20 and column
        n+1 late in cycle 21, before column n's decisions leave.
      - low
-     - Reworded: in-time decisions are not held back for the next column,
-       whose lateness can be known many cycles later.
-     - not tested
+     - The specification now holds the in-time column in the packet gate
+       until the next column is in, and overlays the unit in neither column
+       when that column is late or too slow (Packet gate, Decisions).
+     - runs ``pause_late_unit`` and ``pause_open_unit``
+
+Review of release 1.5's third changes
+-------------------------------------
+
+The third changes hold each video payload column but the last in the packet
+gate until the next column is in, so that a pixel unit across two columns is
+overlaid in both or in neither (Packet gate, Decisions). The changed text was
+reviewed from the requirements and the specification, then against the
+changed RTL and the model, by working cases through the gate (pauses of 15
+and 25 cycles between in-time columns, a column before a codeword's parity,
+a packet cut by a header, an SR column or a damaged codeword while a column
+is held, and a video packet followed at once by an audio packet) and by
+1,200 random streams through the model's gate, none of which broke the
+model's check that the gate foretells the next column's lateness. Each
+finding was a fault of the text, and none needed a change of the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 34 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 1
+     - Link layer still said that every column but an audio packet's passes
+       the gate in one cycle.
+     - high
+     - Reworded: video payload columns but the last are held, and other
+       columns wait only behind a held one.
+     - specification
+   * - 2
+     - The OSD rule for left-over words counted 24 cycles at the parser, but
+       the column holding a line's last unit can wait in the gate, which
+       shortens that gap where the overlay sees it.
+     - high
+     - The 24 cycles now count between the columns' departures from the
+       gate, as the model times them.
+     - model of the bench
+   * - 3
+     - "About one cycle" of wait in steady traffic: the column before a
+       codeword's parity waits about ten at 12 Gbps, and at two characters a
+       cycle a queue of about six columns stands behind it.
+     - medium
+     - Both stated, with the four-cycle pause that then leaves a unit across
+       the parity as received.
+     - specification, integration notes
+   * - 4
+     - The release of a held column when the gate's places overflow was
+       missing from Decisions, and the status pulses of parity columns that
+       wait behind a held column were not said.
+     - medium
+     - Both added.
+     - specification
+   * - 5
+     - The storage table and the register count missed the new registers,
+       and In time ignored a header's wait behind columns ahead of it.
+     - low
+     - Counts renewed (1,882 and 386 flip-flops, 23,846 registers) and the
+       wait added to h.
+     - synthesis of run top-33
+   * - 6
+     - Wording: the reason why the two holds never meet, "stream column",
+       "miss its wait", "either way" with nothing before it, and the
+       paragraph's place inside the audio text.
+     - low
+     - Reworded and moved after the audio paragraphs.
+     - specification
+

@@ -404,9 +404,12 @@ top mutants                       four survivors of the draw over all modules (2
 relock above the delivery bound   above 120 characters a lane in 64 cycles, a link    none
                                   that loses lock can stay unlocked until the input
                                   slows (design plan, Delivery)
-pixel unit ending in a late       a unit that starts in an in-time column and ends in none
-column                            a late one leaves with its colour entry in the
-                                  first column only (design plan, Decisions)
+pixel unit across a pause         a unit whose second column comes more than 20       top bench
+                                  cycles after its first column's earliest character
+                                  leaves as received in both columns, also when both
+                                  are in time; at the 12 Gbps delivery a pause of
+                                  about four cycles does this across a codeword's
+                                  parity (design plan, Packet gate, Decisions)
 global-route reserve              1,214 edges of the band over the capacity that the  top-26
                                   router's 25% reserve leaves, all with free tracks,
                                   below the sideband's pins held in release 1.1's

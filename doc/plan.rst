@@ -359,9 +359,11 @@ Stage Work
 ===== ======================================================================
 
 The packet gate, a stage of its own between stages 2 and 3, holds audio
-sample packets (Packet gate). Every other column passes it in one cycle. A column popped in the
-cycle in which its last character arrives therefore returns its decisions
-``TOP_LOOP`` cycles after that character was on ``dec_*``, and every cycle
+sample packets and each payload column of a video packet but its last
+(Packet gate). Other columns pass it in one cycle unless a held column is
+ahead of them. A column popped in the cycle in which its last character
+arrives therefore returns its decisions ``TOP_LOOP`` cycles after that
+character was on ``dec_*``, and every cycle
 that a character waits in the deskew or in the gate adds one cycle to its
 loop. A decision is in time while that wait is at most ``SPLICE_DEADLINE -
 TOP_LOOP``, 20 cycles. A column whose earliest character waited longer returns
@@ -559,9 +561,10 @@ are dropped only as late, when a video header is past them. The words that a run
 dropped in this way while the rest of the line passes, at one word every two
 cycles or faster, and never take a word of the next line. The next line's
 words are used from its first unit inside the window, whatever pixel the
-window starts on, when the next line's first video header reaches the parser
-(stage 2) at least 24 cycles after the previous line's last unit inside the
-window. That covers ten left-over words, the OSD queue's eight and the two in
+window starts on, when the next line's first video header leaves the packet
+gate at least 24 cycles after the column that holds the previous line's last
+unit inside the window, since that column can wait in the gate for the next
+one (Packet gate). That covers ten left-over words, the OSD queue's eight and the two in
 play.
 
 Indices for pixels past the end of a line but not beyond ``win_x1`` are found
@@ -628,7 +631,8 @@ In time
 Cycles count from h, the cycle before the audio header leaves the packet
 gate. That is the header's parser cycle (stage 2), two cycles after its last
 character is on the ``dec_`` pins, when the packet leaves the gate at once,
-and otherwise the parser cycle of its last payload column. A replacement
+and otherwise the parser cycle of its last payload column, in either case
+plus any cycles it waits behind columns ahead of it in the gate. A replacement
 enters the queue in the first cycle in which the queue counts its last word.
 A word taken on ``sb_in`` by h - 26 is counted by h - 20. With replacement
 enabled, a packet is replaced when all of the following hold:
@@ -708,25 +712,6 @@ decision arrives. This is expected in normal traffic with pauses. A header
 whose lanes send nothing but control columns stays in the gate until the
 next column reaches it.
 
-The gate also holds each payload column of a video packet (a video header
-with a depth code other than 3 and at least one payload column) but the
-last, so that a pixel unit that runs from it into the next column is
-overlaid in both columns or in neither (Decisions). Such a column waits until
-the link's next stream column (its packet's next payload column or a header)
-or a cut is in the gate, and the columns behind it (parity or unframed) wait
-in order. It leaves at once, no longer held, when holding it one more cycle
-would make it miss its 20-cycle wait or the gate's nine places would
-overflow. It leaves *open* unless what ended its wait was its packet's next
-payload column and that column leaves the gate within its own wait; the gate
-knows this when the next column comes in, because nothing can then hold that
-column past its wait. In steady traffic each such column waits about one
-cycle for the next one. With nothing ahead in the gate, a column is not open
-when the last character of the next payload column arrives at the top's pins
-at most 20 cycles after the earliest character of the column itself, and
-that next column is in time. Only one column is held at a time, and never
-while an audio packet is held, since a video payload column is never part of
-an audio packet.
-
 At the 12 Gbps delivery with four characters of skew, a four-column packet
 spans about 11 cycles, and one that spans a codeword's five parity columns
 about 19, so both are replaced, the latter with no cycle to spare (run
@@ -736,6 +721,38 @@ than the cycles left. The nine places hold the longest span that can still
 leave whole at two columns a cycle: a header, a payload column, five parity
 columns and two more payload columns. The last payload column is stored and
 leaves with the rest.
+
+The gate also holds each payload column of a video packet (a video header
+with a depth code other than 3 and at least one payload column) but the
+last, so that a pixel unit that runs from it into the next column is
+overlaid in both columns or in neither (Decisions). Such a column waits
+until the link's next header or payload column, or a cut, is in the gate,
+and the parity and unframed columns behind it wait in order. It is released
+without that column when holding it one more cycle would make it wait more
+than 20 cycles, or when the gate's nine places would overflow, and then
+leaves behind the columns ahead of it. It leaves *open* unless what ended
+its wait was its packet's next payload column and that column leaves the
+gate within its own 20 cycles. The gate knows this when the next column
+comes in: that column may be held in turn, but only while it can still
+leave in time, and no audio packet can be held ahead of it. With nothing
+ahead in the gate and no cut, a column is open exactly when the last
+character of its packet's next payload column arrives at the top's pins more
+than 20 cycles after the column's own earliest character, or when that next
+column is late.
+
+In steady traffic a payload column waits one or two cycles for the next
+one. At the 12 Gbps delivery with four characters of skew, the column before
+a codeword's five parity columns waits about ten, and its earliest character
+then waits about 16 cycles in all, so a pause of the lanes of more than
+about four cycles there leaves a unit across the parity as received. At two
+characters a cycle the columns held behind it leave a queue of about six
+columns, which adds about three cycles to every later column's wait until
+the lanes deliver less. The parity and unframed columns that wait behind a
+held column have mask zero. Should one of them wait more than 20 cycles, its
+characters pulse the decision status as those of a held audio packet do.
+Only one column is held at a time, and never while an audio packet is held,
+because a header ends either hold and each stream column releases the held
+one before it can be held itself.
 
 Copy to the processor
 ~~~~~~~~~~~~~~~~~~~~~
@@ -789,14 +806,14 @@ A pixel unit that runs over two payload columns is overlaid in both or in
 neither. It is overlaid in neither when it starts in such a late column and
 ends in an in-time one, or when it starts in an in-time column that leaves
 the packet gate open (Packet gate): its next column is late, or was not in
-the gate when the first column's wait ran out, or never comes because a
-header or a cut ends the packet. Both parts then leave with the lane's own
+the gate when the first column's wait ran out or the gate's places
+overflowed, or never comes because a header or a cut ends the packet. Both parts then leave with the lane's own
 (corrected) bits. A pause of the lanes between a unit's two columns
 therefore leaves the unit as received when the second column's last
 character comes more than 20 cycles after the first column's earliest
 character (with nothing ahead in the gate), even when both columns are in
 time. Where the unit shares a symbol with the next unit, the merge keeps only
-its bits from read A. Either way the unit's index is used.
+its bits from read A. Whether the unit is overlaid or not, its index is used.
 
 Sideband
 --------
@@ -989,7 +1006,7 @@ a cycle against the 0.629 that the lane rate needs, where 4 takes two.
 
 The top is more than five times its estimate because storage that this plan
 fixes is held in flip-flops, and each link alone is about 20,000 cells. The
-storage comes to about 16,000 of the top's 23,778 registers (release 1.5):
+storage comes to about 16,000 of the top's 23,846 registers (release 1.5):
 
 =================================================== ==========
 Storage                                             Flip-flops
@@ -998,8 +1015,8 @@ copy buffers (2 x 16 words of 65 bits)              2,080
 destination queues (48 words of 65 bits, 8 of 49)   3,512
 sideband FIFOs (2 x 8 words of 65 bits)             1,040
 deskew FIFOs (8 lanes x 12 characters, with ages)   3,550
-packet gates (2 x 9 columns of 4 lanes, and state)  1,852
-registers after the gates (2 x 189)                 378
+packet gates (2 x 9 columns of 4 lanes, and state)  1,882
+registers after the gates (2 x 193)                 386
 colour tables (2 x 16 entries of 36 bits)           1,152
 counters (69 of 16 bits)                            1,104
 edge registers (8 lanes x 2 x 38 bits)              608

@@ -5,11 +5,12 @@ Kankan-FRL release notes
 ---
 
 Release 1.5 fixes six functional faults of release 1.4, the faults that a
-review of those fixes found and two later faults of the same causes, and is
-a new layout of both levels from the fixed sources in outlines that meet the
-die area goals. ``rtl/`` stays at its locked content: the changes are patches
-in ``eco/`` (``fixes_1.5_rtl.patch``, ``fixes_1.5_tests.patch``,
-``fixes_1.5_part2_rtl.patch``, ``fixes_1.5_part2_tests.patch``) that
+review of those fixes found and three later faults of the same causes, and
+is a new layout of both levels from the fixed sources in outlines that meet
+the die area goals. ``rtl/`` stays at its locked content: the changes are
+patches in ``eco/`` (``fixes_1.5_rtl.patch``, ``fixes_1.5_tests.patch``,
+``fixes_1.5_part2_rtl.patch``, ``fixes_1.5_part2_tests.patch``,
+``fixes_1.5_part3_rtl.patch``, ``fixes_1.5_part3_tests.patch``) that
 ``make`` applies to a copy in ``build/src`` after release 1.3's patches. Releases 1.2
 to 1.4 are built by the Makefile of commit 31386f1, whose ECO and spare
 scripts stay in the tree.
@@ -35,9 +36,13 @@ What changed, and why
   whole only when every payload column is in time. A pause inside a packet
   now leaves it unchanged on every lane, with ``repl_dropped`` and its COPY
   packet saying so, where release 1.4 left it replaced on some lanes.
-* Overlay. A pixel unit that starts in a column made late by a pause and ends
-  in an in-time column is overlaid in neither, so it no longer leaves half
-  in its colour entry. A unit that ends in the late column still does.
+* Overlay. A pixel unit that runs over two payload columns is overlaid in
+  both or in neither, so no pixel leaves half in its colour entry. It passes
+  as received when it starts in a column made late by a pause, or when a
+  pause between its two columns outlasts the 20 cycles that the packet gate
+  waits for the second one. The gate holds each payload column of a video
+  packet but the last until the next column is in, which in steady traffic
+  costs about one cycle of the loop's 20-cycle wait and nothing at the pins.
 * Delivery. A lane must deliver at most 120 characters in any 64 cycles for
   its link to lock again after a loss of lock, because a deskew backlog
   drains only in cycles with fewer than two characters. The RTL is
@@ -61,9 +66,10 @@ What changed, and why
   lane's first sync character runs once for each value of the two flags that
   land in the cycle. Neither changes what you see at the pins.
 * Bench. Case ``lock_mixed_sync`` checks that an alignment of SR and SSB
-  characters is refused, ``pause_late_unit`` the whole unit after a late
-  column and ``lock_slips_bound`` the relock at the delivery bound. The
-  copy case drives both links' audio pairs into one cycle.
+  characters is refused, ``pause_late_unit`` the whole units on either side
+  of late columns, ``pause_open_unit`` a unit across a pause between two
+  in-time columns and ``lock_slips_bound`` the relock at the delivery
+  bound. The copy case drives both links' audio pairs into one cycle.
 
 Figures
 ~~~~~~~
