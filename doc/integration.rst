@@ -10,7 +10,7 @@ sideband on the north edge and the test pins on the south edge. The function
 and the derivation of every budget below are in the design plan (Kankan-FRL
 design plan), and the ports and registers in the interface document
 (Kankan-FRL interface). Figures name their run in the run table (Runs).
-Release 1.5's figures come from runs lane-20 and top-32 and the project's
+Release 1.5's figures come from runs lane-21 and top-33 and the project's
 own checks on them. Figures that name an earlier run (the spares' reach and
 tie nets, the global-route reserve) were not measured again for release
 1.5.
@@ -202,15 +202,15 @@ The top has two trees on ``clk_core`` (Kankan-FRL specification, Clocking):
 the stock tree for the band's registers, its port registers among them, and
 its clock gates, and a port tree for the edge registers and the eight
 partition clock pins, trimmed on the extracted wires in the sign-off ECO
-round. Both use LVT buffers. In run top-32, flat timing puts every port
-register of the top and its partitions within 29.0 ps (SS) and 13.7 ps (FF)
-of their mean arrival, which is 471.4 ps at SS and 276.1 ps at FF. The mean
-arrival at all the top's registers, from which the port budgets count, is
-475.6 ps at SS, 346.4 ps at TT and 274.4 ps at FF (sign-off's clocks
-check). A partition's clock pin is reached about 182 ps (SS) and 97 ps (FF)
+round. Both use LVT buffers. In run top-33, flat timing puts every port
+register of the top and its partitions within 25.7 ps (SS) and 18.9 ps (FF)
+of their mean arrival, which is 462.5 ps at SS and 274.4 ps at FF. The mean
+arrival at the top's own port registers, from which the port budgets count,
+is 466.7 ps at SS, 345.7 ps at TT and 278.2 ps at FF (sign-off's clocks
+check). A partition's clock pin is reached about 184 ps (SS) and 98 ps (FF)
 before the top's port registers, which is the partition's own insertion
-delay (run lane-20). The ``clk_sb`` port registers lie within 4.1 ps (SS)
-and 5.0 ps (FF) of their mean of 162.6 ps (SS).
+delay (run lane-21). The ``clk_sb`` port registers lie within 4.3 ps (SS)
+and 4.6 ps (FF) of their mean of 182.0 ps (SS).
 
 The sideband FIFOs cross between the two clocks on Gray-coded pointers. Every
 crossing is bounded to one core period (943 ps) in both directions, and hold
@@ -295,10 +295,10 @@ a chain with an odd count of inversions delivers its pattern inverted at
 =============== ====== ================ ================ ================= ===========
 Level           Chains Flops a chain    Lockup latches   Inverted at out   Run
 =============== ====== ================ ================ ================= ===========
-``kankan_frl``  8      7,411 to 7,420   3 in chains 0,   chains 0, 2, 4    top-32
-                                        1, 3 and 4, 1 in and 6
-                                        the others
-``frl_lane``    4      1,109            none             every chain       lane-20
+``kankan_frl``  8      7,415 to 7,424   3 in chains 0    chains 0 and 4    top-33
+                                        to 5, 1 in
+                                        chains 6 and 7
+``frl_lane``    4      1,109            none             every chain       lane-21
 =============== ====== ================ ================ ================= ===========
 
 The project's scan shift simulation shifts a pattern through every chain of
@@ -327,40 +327,40 @@ counted at 3 mW.
 ============== ============================================ ====== ====== ====== =======
 Level          Analysis                                     Limit  VDD    VSS    Run
 ============== ============================================ ====== ====== ====== =======
-``frl_lane``   its own sign-off                             0.5%   0.402% 0.424% lane-20
-``kankan_frl`` partitions' current spread along their pins  2.0%   1.318% 1.430% top-32
-``kankan_frl`` sign-off command, each partition's current   2.0%   3.694% 3.093% top-32
+``frl_lane``   its own sign-off                             0.5%   0.402% 0.424% lane-21
+``kankan_frl`` partitions' current spread along their pins  2.0%   1.374% 1.544% top-33
+``kankan_frl`` sign-off command, each partition's current   2.0%   3.693% 3.093% top-33
                at the middle of its supply stripes
 ============== ============================================ ====== ====== ====== =======
 
 The spread analysis is the project's ``make ir-spread``. With it the two
-levels together come to 1.72% on VDD and 1.85% on VSS, within 2.5%. On the
-sustained workload at TT the top draws 276.6 mW (run top-32), of which
-228.1 mW are the eight partitions at 28.5 mW each (run lane-20). Power and
+levels together come to 1.78% on VDD and 1.97% on VSS, within 2.5%. On the
+sustained workload at TT the top draws 278.2 mW (run top-33), of which
+228.1 mW are the eight partitions at 28.5 mW each (run lane-21). Power and
 drop through the SRAMs rest on their Liberty power and the 3 mW, so they are
 estimates.
 
 Open items and known weaknesses
 -------------------------------
 
-The top is not signed off: its whole sign-off run of release 1.5 (top-32)
+The top is not signed off: its whole sign-off run of release 1.5 (top-33)
 ends SIGNOFF OPEN on one item, which stands in the pending list of the
 sign-off configuration with its figures, as in releases 1.2 to 1.4.
 The top's size is not among the open items: its plan was corrected after its
 first synthesis (66,630 cells) to about 67,000 cells of its own, and the
-sign-off configuration plans twice that, 134,000, against the 88,665 cells
-(buffers and ties aside) of run top-32. Release 1.5's deskew FIFOs of twelve
+sign-off configuration plans twice that, 134,000, against the 89,273 cells
+(buffers and ties aside) of run top-33. Release 1.5's deskew FIFOs of twelve
 and packet gates account for most of the growth.
 
 ================================= =================================================== ===========
 Item                              Figure                                              Run
 ================================= =================================================== ===========
-static drop, sign-off command     3.69% on VDD and 3.09% on VSS against 2.0%, where   top-32
+static drop, sign-off command     3.69% on VDD and 3.09% on VSS against 2.0%, where   top-33
 (``tool:``)                       the command draws each partition's current at the
                                   middle of its M6 supply pins. The project's spread
-                                  analysis reads 1.318% and 1.430%, and with the
+                                  analysis reads 1.374% and 1.544%, and with the
                                   partition's own 0.40% and 0.42% the levels come to
-                                  1.72% and 1.85% against 2.5%
+                                  1.78% and 1.97% against 2.5%
 ================================= =================================================== ===========
 
 These weaknesses fail no check:
@@ -395,12 +395,12 @@ decisions lost at a full queue    outside the top's contract only: after nine or
                                   character's, so it is owed and dropped and later
                                   characters lose their own decisions (seen in a
                                   trial of the lane bench, not among its cases)
-partition mutants                 five survivors over the partition's draws (28 of    lane-20
+partition mutants                 five survivors over the partition's draws (28 of    lane-21
                                   30 and 17 of 20 caught); no proof by the machine's
                                   equivalence tool ended (``make mutant-proofs``)
-top mutants                       four survivors of the draw over all modules (26 of  top-32
-                                  30) and five of the control draw (15 of 20), each
-                                  argued or listed in the README
+top mutants                       four survivors of the draw over all modules (26 of  top-33
+                                  30) and six of the control draw (14 of 20, the
+                                  limit), each argued or listed in the README
 relock above the delivery bound   above 120 characters a lane in 64 cycles, a link    none
                                   that loses lock can stay unlocked until the input
                                   slows (design plan, Delivery)

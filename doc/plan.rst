@@ -1028,8 +1028,8 @@ multiplexer. The sizes are corrected rather than met by cutting function,
 and no logic is added to reach a size. The sign-off configuration plans
 134,000 cells for the top's own logic, twice its corrected plan, and 40,000
 for the partition, twice its first plan, and its size check allows 1.5
-times each. Release 1.5's synthesis counts 88,665 cells in the top and
-28,526 in the partition, buffers and ties aside (runs top-32 and lane-20).
+times each. Release 1.5's synthesis counts 89,273 cells in the top and
+28,526 in the partition, buffers and ties aside (runs top-33 and lane-21).
 
 Floorplan of the partition
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

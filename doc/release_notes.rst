@@ -74,15 +74,16 @@ What changed, and why
 Figures
 ~~~~~~~
 
-The partition (run lane-20): SIGNOFF PASS, setup +29.4 ps at SS, hold
+The partition (run lane-21): SIGNOFF PASS, setup +29.4 ps at SS, hold
 +9.4 ps at FF, 28,526 cells, 28.51 mW, drop 0.42%, die 10,582 um2, coverage
 99.8% and 98.5%, mutants 28 of 30 and 17 of 20, latency 230 cycles with no
-spread and 49.51 cycles a codeword. The top (run top-32): not signed off.
-Setup +10.4 ps at SS and hold +11.2 ps at FF on the sign-off command's
-timing, 89,005 cells, 276.6 mW, die 130,954 um2, DRC and LVS clean, every
-deliberate fault caught by its named run. The command's drop check reads
-3.69% on VDD against 2.0%, where it draws each partition's current at its pin
-middles; the project's spread analysis reads 1.32% and 1.43%. The README lists what
+spread and 49.51 cycles a codeword. The top (run top-33): not signed off.
+Setup +10.95 ps at SS and hold +10.8 ps at FF on the sign-off command's
+timing, 89,669 cells, 278.2 mW, die 130,954 um2, DRC and LVS clean, mutants
+26 of 30 and 14 of 20 (the control draw at its limit), every deliberate
+fault caught by its named run. The command's drop check reads 3.69% on VDD
+against 2.0%, where it draws each partition's current at its pin middles;
+the project's spread analysis reads 1.37% and 1.54%. The README lists what
 is open.
 
 Views and manifest

@@ -8,8 +8,8 @@ a partition, and every figure that touches an SRAM, rest on the SRAM's typical
 timing view and are estimates. Records of the runs are in this folder, and
 ``signoff.csv`` holds the figures that the sign-off command recorded for
 both levels in runs lane-15 and top-26 (release 1.2), lane-16 and top-27
-(release 1.3), lane-17 and top-28 (release 1.4) and lane-18 and top-29
-(release 1.5), which each release run compared its own with. Other runs give theirs in their records. Port skew is the furthest port register from the port
+(release 1.3), lane-17 and top-28 (release 1.4) and, for release 1.5, lane-21 and top-33, the
+last runs that wrote them, which each release run compared its own with. Other runs give theirs in their records. Port skew is the furthest port register from the port
 registers' mean arrival of ``clk_core``, over the top and its partitions, in
 flat timing (limit 30 ps).
 
@@ -907,3 +907,25 @@ flat timing (limit 30 ps).
      - not run
      - not read
      - fixes_1.5_part2.rst
+   * - lane-21
+     - frl_lane
+     - lane-20's layout, built again from empty, with the third changes' sources (commit 899c563), whose partition is unchanged
+     - whole sign-off of ``frl_lane-1.5`` with ``--record``: SIGNOFF PASS (29 checks), utilization 56.2%, die 10,582 um2
+     - +29.4
+     - 0
+     - +9.4
+     - none
+     - 0
+     - 4,803
+     - fixes_1.5_part3.rst, signoff.csv
+   * - top-33
+     - kankan_frl
+     - release 1.5 with the third changes (commit 899c563) in top-32's outline, around lane-21's partition (``make spare-top``)
+     - merged GDS; whole sign-off of ``kankan_frl-1.5`` with ``--record``: 30 checks passed, SIGNOFF OPEN (``ir`` under its ``tool:`` row); the project's ``floorplan-check`` failed on lane 5's lowest receive pins, as in top-32
+     - +10.95 (sign-off timing)
+     - 0
+     - +10.8
+     - 1,242 at global route, cleared by rerouting
+     - 0 (router), DRC check passed
+     - 20,084
+     - fixes_1.5_part3.rst, signoff.csv

@@ -54,7 +54,7 @@ frl_lane-1.5,excepted_endpoints,0
 frl_lane-1.5,exceptions,2
 frl_lane-1.5,hold_slack_ns,0.009364
 frl_lane-1.5,period_ns,0.943
-frl_lane-1.5,power_mw,28.5148
+frl_lane-1.5,power_mw,28.5072
 frl_lane-1.5,setup_slack_ns,0.029358
 frl_lane-1.5,synth_cells,28532
 frl_lane-1.5,timed_endpoints,18344
@@ -110,16 +110,16 @@ kankan_frl-1.4,wire_length_um,992512
 kankan_frl-1.5,bench_codeword_cycles,49.51
 kankan_frl-1.5,bench_latency_cycles,230
 kankan_frl-1.5,bench_latency_spread_cycles,0
-kankan_frl-1.5,cell_area_um2,19553.1
+kankan_frl-1.5,cell_area_um2,20083.6
 kankan_frl-1.5,core_area_um2,127841
 kankan_frl-1.5,die_area_um2,130954
-kankan_frl-1.5,excepted_endpoints,48506
+kankan_frl-1.5,excepted_endpoints,48594
 kankan_frl-1.5,exceptions,14
-kankan_frl-1.5,hold_slack_ns,0.011216
+kankan_frl-1.5,hold_slack_ns,0.010768
 kankan_frl-1.5,max_delays_ns,10.943
 kankan_frl-1.5,period_ns,0.943
-kankan_frl-1.5,power_mw,276.635
-kankan_frl-1.5,setup_slack_ns,0.010413
-kankan_frl-1.5,synth_cells,89005
-kankan_frl-1.5,timed_endpoints,97906
-kankan_frl-1.5,wire_length_um,1.10101e+06
+kankan_frl-1.5,power_mw,278.177
+kankan_frl-1.5,setup_slack_ns,0.01095
+kankan_frl-1.5,synth_cells,89669
+kankan_frl-1.5,timed_endpoints,98062
+kankan_frl-1.5,wire_length_um,1.14814e+06
